@@ -1,0 +1,14 @@
+# Ontinyent-SCH build
+#
+# make            hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)
+# make test       what CI runs
+# make signoff    every level from a clean checkout, then the sign-off run and the own checks
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+BUILD := build
+TOP := ontinyent_sch
+
+include $(sort $(wildcard mk/*.mk))
+include $(sort $(wildcard tools/*.mk))

@@ -1,0 +1,624 @@
+Ontinyent-SCH interface
+=======================
+
+This document gives everything that can be seen at the ports and registers of
+``ontinyent_sch``. A testbench written from it alone must be able to check the
+block. All cycle counts are core_clk cycles unless a cfg_clk cycle is named.
+Pseudo-channels are numbered 0 to 7. Pseudo-channel ``p`` belongs to channel
+``p / 2`` and leaves on lane ``p / 2``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - north
+     - main clock, 900 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - core reset, active low
+   * - ``noc_req_valid``
+     - in
+     - 1
+     - core_clk
+     - north
+     - request valid
+   * - ``noc_req_data``
+     - in
+     - 64
+     - core_clk
+     - north
+     - request or PIM descriptor
+   * - ``noc_req_ready``
+     - out
+     - 1
+     - core_clk
+     - north
+     - the block takes the request at this edge when valid is high
+   * - ``lane0_cmd`` .. ``lane3_cmd``
+     - out
+     - 72
+     - fwd_clkN
+     - south
+     - command lane of channel N
+   * - ``fwd_clk0`` .. ``fwd_clk3``
+     - out
+     - 1
+     -
+     - south
+     - forwarded clock of lane N
+   * - ``dp_col_valid``
+     - out
+     - 8
+     - core_clk
+     - east
+     - bit ``p``: a read or write column command of pseudo-channel ``p`` is at the lane pins
+   * - ``dp_col_tag``
+     - out
+     - 128
+     - core_clk
+     - east
+     - word ``p`` (bits ``16p+15:16p``): transaction ID and pseudo-channel
+   * - ``dp_col_stall``
+     - in
+     - 8
+     - core_clk
+     - east
+     - bit ``p`` stops the read and write column commands of pseudo-channel ``p``
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - west
+     - register port clock, 200 MHz, asynchronous to core_clk
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - register port reset, active low
+   * - ``csr_req``, ``csr_we``
+     - in
+     - 1 each
+     - cfg_clk
+     - west
+     - transfer request, write when ``csr_we`` is high
+   * - ``csr_addr``
+     - in
+     - 16
+     - cfg_clk
+     - west
+     - byte address
+   * - ``csr_wdata``
+     - in
+     - 32
+     - cfg_clk
+     - west
+     - write data
+   * - ``csr_ack``
+     - out
+     - 1
+     - cfg_clk
+     - west
+     - one-cycle acknowledge
+   * - ``csr_rdata``
+     - out
+     - 32
+     - cfg_clk
+     - west
+     - read data, valid while ``csr_ack`` is high
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1 each
+     - static
+     - west
+     - scan shift enable and test mode, held at 0 in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - chain clock
+     - west
+     - scan chains; chain 15 is on cfg_clk, the others on core_clk
+
+Request port
+------------
+
+A transfer takes place at a rising edge of core_clk at which ``noc_req_valid``
+and ``noc_req_ready`` are both high. The requester may not depend on ready to
+raise valid. Ready is low while the core is in reset and until the block has
+closed every bank after reset (see Resets). Afterwards it is low only while
+some queue or descriptor queue could not take three more requests.
+
+``noc_req_data[63:62]`` gives the kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Meaning
+   * - 0
+     - read
+   * - 1
+     - write
+   * - 2
+     - PIM descriptor
+   * - 3
+     - reserved: the transfer is taken, has no other effect, and increments ``MALFORMED``
+
+Read and write
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Values
+   * - 61:59
+     - pseudo-channel
+     - 0 to 7
+   * - 58:55
+     - bank
+     - 0 to 15; the bank group is ``bank[3:2]``
+   * - 54:40
+     - row
+     - 0 to 32767
+   * - 39:34
+     - start column
+     - 0 to 63
+   * - 33:31
+     - length minus one
+     - 0 to 7, for one to eight column accesses
+   * - 30:18
+     - transaction ID
+     - any
+   * - 17:16
+     - QoS
+     - any; stored with the payload, no effect on the order of commands
+   * - 15:0
+     - reserved
+     - ignored
+
+A request of length ``n`` issues ``n`` column commands of its kind to columns
+``start``, ``start + 1``, ... ``start + n - 1``, taken modulo 64, so a burst that
+runs past column 63 wraps to column 0 of the same row. Every field value is
+legal. The requester must not have two requests with one transaction ID
+outstanding on one pseudo-channel, since the data path could then not tell
+their reports apart; the scheduler does not check this.
+
+PIM descriptor
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Values
+   * - 61:60
+     - channel
+     - 0 to 3
+   * - 59:58
+     - operation
+     - bit 58: 0 all-bank read-multiply-accumulate (``MAC``), 1 all-bank write of the PIM result (``PWR``); bit 59 is reserved and ignored
+   * - 57:43
+     - row
+     - 0 to 32767
+   * - 42:37
+     - start column
+     - 0 to 63
+   * - 36:33
+     - count minus one
+     - 0 to 15, for one to sixteen all-bank column commands
+   * - 32:0
+     - reserved
+     - ignored
+
+Each channel keeps its descriptors in a queue of 128, in acceptance order. The
+``k``-th descriptor of each of the four channels forms set ``k``. A set is
+complete when its last descriptor is accepted, and its place in the order of
+requests is that acceptance. Sets run in order, one set per PIM window, with
+the four channels in lockstep. Software must send whole sets. A queue that
+fills with descriptors of sets that can never complete holds ready low until a
+core reset.
+
+Lanes
+-----
+
+Each lane register holds one command-clock cycle. Bits 35:0 carry pseudo-channel
+``2N`` and bits 71:36 pseudo-channel ``2N+1``. In each 36-bit slot, bits 19:0 are
+the row command and bits 35:20 the column command. An all-zero field is a NOP.
+All lane bits are zero while the core is in reset.
+
+Row command (slot bits 19:0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Command
+   * - ``19`` = 1
+     - ``ACT``: bank in 18:15, row in 14:0
+   * - ``19`` = 0, ``18:16`` = 0
+     - NOP (all bits zero)
+   * - ``19`` = 0, ``18:16`` = 1
+     - ``PRE``: bank in 15:12, other bits zero
+   * - ``19`` = 0, ``18:16`` = 2
+     - ``PREA``: precharge of all banks, other bits zero
+   * - ``19`` = 0, ``18:16`` = 3
+     - ``REF``: per-bank refresh, bank in 15:12, other bits zero
+   * - ``19`` = 0, ``18:16`` = 4
+     - ``ACTAB``: all-bank activate for PIM, row in 14:0, other bits zero
+
+Column command (slot bits 35:20, written here as bits 15:0 of the field):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:13
+     - 0 NOP, 1 ``RD``, 2 ``WR``, 3 ``MAC``, 4 ``PWR``
+   * - 12:9
+     - bank (zero for ``MAC`` and ``PWR``)
+   * - 8:3
+     - column
+   * - 2:0
+     - zero
+
+Each forwarded clock ``fwd_clkN`` runs whenever the core is out of reset and is
+low while it is in reset. The lane bits change on its rising edge, and the PHY
+captures them on its falling edge.
+
+Column reports
+--------------
+
+Each ``RD`` and ``WR`` column command is reported on the east edge in the same
+cycle in which it is at the lane pins: ``dp_col_valid[p]`` is high and
+``dp_col_tag[16p+15:16p]`` holds the transaction ID in bits 15:3 and ``p`` in bits
+2:0. A request of length ``n`` gives ``n`` reports. ``MAC`` and ``PWR`` give none. The
+tag is zero when valid is low.
+
+``dp_col_stall`` is registered at the pins. When ``dp_col_stall[p]`` is high at
+rising edge ``E``, no ``RD`` or ``WR`` of pseudo-channel ``p`` is at the pins at edge
+``E + 3`` or later while it stays high; at most two may still appear, at edges
+``E + 1`` and ``E + 2``. Row commands, refresh and PIM commands are not stalled.
+
+Command timing
+--------------
+
+All spacing is counted between the rising edges at which two commands are at the
+lane pins of one pseudo-channel. A parameter ``T`` means that the later command
+is at least ``T`` cycles after the earlier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - From
+     - To
+     - Scope
+     - Floor
+   * - ``T_RCD``
+     - ``ACT``
+     - ``RD``, ``WR``
+     - same bank
+     - 2
+   * - ``T_RP``
+     - ``PRE``
+     - ``ACT``, ``REF``
+     - same bank
+     - 2
+   * - ``T_RAS``
+     - ``ACT``
+     - ``PRE``
+     - same bank
+     - 2
+   * - ``T_RRD``
+     - ``ACT``
+     - ``ACT``
+     - any two banks
+     - 2
+   * - ``T_FAW``
+     - ``ACT``
+     - the fifth ``ACT`` after it
+     - pseudo-channel
+     - 2
+   * - ``T_CCD_L``
+     - column
+     - column
+     - same bank group
+     - 2
+   * - ``T_CCD_S``
+     - column
+     - column
+     - other bank group
+     - 1
+   * - ``T_WTR``
+     - ``WR``
+     - ``RD``
+     - pseudo-channel
+     - 2
+   * - ``T_RTW``
+     - ``RD``
+     - ``WR``
+     - pseudo-channel
+     - 2
+   * - ``T_RTP``
+     - ``RD``
+     - ``PRE``
+     - same bank
+     - 2
+   * - ``T_WR``
+     - ``WR``
+     - ``PRE``
+     - same bank
+     - 2
+   * - ``T_RFC``
+     - ``REF``
+     - ``ACT``
+     - same bank
+     - 2
+
+All-bank commands count against every bank and every bank group of their
+pseudo-channel: ``ACTAB`` as an ``ACT`` (and as one activate for ``T_RRD`` and
+``T_FAW``), ``MAC`` as a ``RD``, ``PWR`` as a ``WR``, and ``PREA`` as a ``PRE``. A bank
+must be precharged before ``REF``. A row must be open before a column command.
+
+Every timing register is 8 bits wide. A value below its floor is stored as the
+floor and reads back so. Each resets to 255, the slowest legal value, apart from
+``T_REFI``.
+
+Refresh
+-------
+
+Each pseudo-channel owes one ``REF`` every ``T_REFI`` cycles, to banks 0 to 15 in
+turn. An owed refresh closes its bank if it is open (one cycle with its columns
+blocked, then ``PRE``), waits ``T_RP`` and issues ``REF``. At most eight refreshes
+may be owed at once. While a PIM window is requested or open, no new refresh
+starts, and owed ones are caught up after it. A window is requested only when no
+pseudo-channel owes a refresh.
+
+PIM windows
+-----------
+
+When set ``k`` is at the head of the four descriptor queues, its waits are met
+(see Ordering), no pseudo-channel owes a refresh and ``PIM_CTRL.ENABLE`` is set,
+a window is requested in either of two cases: every queue of normal requests and
+the intake are empty (an idle window), or the set has been at the head with its
+waits met for ``PIM_FORCE`` cycles and the last window ended at least ``PIM_GAP``
+cycles ago (a forced window). From the request on, no pseudo-channel issues a
+new ``ACT`` or starts a refresh. Refreshes in progress finish, and then each
+pseudo-channel closes its open banks with ``PREA`` or ``PRE``, regardless of row
+hits waiting in its queue. After ``T_RP``, with ``T_RRD`` and ``T_FAW`` met, the four
+lanes carry ``ACTAB`` of their descriptor's row on both pseudo-channels in the
+same cycle. After ``T_RCD`` each lane issues its descriptor's ``MAC`` or ``PWR``
+commands, one every ``T_CCD_L`` cycles, to consecutive columns from the start
+column, modulo 64. Lanes with fewer commands than the longest descriptor of the
+set leave NOPs. After the last column command and ``T_RTP`` (``T_WR`` for ``PWR``),
+every lane issues ``PREA`` in the same cycle. The window ends, and normal traffic
+resumes, ``T_RP`` cycles after that ``PREA``.
+
+Registers
+---------
+
+Transfers on the register port use a level request. The requester raises
+``csr_req`` with ``csr_we``, ``csr_addr`` and ``csr_wdata`` and holds them until it
+sees ``csr_ack`` high at a rising edge of cfg_clk. ``csr_ack`` is high for exactly
+one cycle for each transfer. At that same edge the requester either drops
+``csr_req`` or presents the next transfer. ``csr_rdata`` is valid while
+``csr_ack`` is high for a read, and zero for a write. Bits 1:0 of the address are
+ignored. An unmapped address reads zero and ignores writes. A read-only register
+ignores writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5343_0001
+     -
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 0
+     - 0: window requested or open; 1: intake, queues and descriptor queues empty
+   * - 0x008
+     - ``MALFORMED``
+     - RO, write clears
+     - 0
+     - 15:0 count of reserved-kind transfers, saturating
+   * - 0x00C
+     - ``DESC_FILL``
+     - RO
+     - 0
+     - byte ``c``: descriptors in channel ``c``'s queue (0 to 128)
+   * - 0x010
+     - ``SETS_DONE``
+     - RO
+     - 0
+     - 31:0 count of completed descriptor sets
+   * - 0x100
+     - ``T_RCD``
+     - RW
+     - 255
+     - 7:0
+   * - 0x104
+     - ``T_RP``
+     - RW
+     - 255
+     - 7:0
+   * - 0x108
+     - ``T_RAS``
+     - RW
+     - 255
+     - 7:0
+   * - 0x10C
+     - ``T_RRD``
+     - RW
+     - 255
+     - 7:0
+   * - 0x110
+     - ``T_FAW``
+     - RW
+     - 255
+     - 7:0
+   * - 0x114
+     - ``T_CCD_L``
+     - RW
+     - 255
+     - 7:0
+   * - 0x118
+     - ``T_CCD_S``
+     - RW
+     - 255
+     - 7:0
+   * - 0x11C
+     - ``T_WTR``
+     - RW
+     - 255
+     - 7:0
+   * - 0x120
+     - ``T_RTW``
+     - RW
+     - 255
+     - 7:0
+   * - 0x124
+     - ``T_RTP``
+     - RW
+     - 255
+     - 7:0
+   * - 0x128
+     - ``T_WR``
+     - RW
+     - 255
+     - 7:0
+   * - 0x12C
+     - ``T_RFC``
+     - RW
+     - 255
+     - 7:0
+   * - 0x130
+     - ``T_REFI``
+     - RW
+     - 3510
+     - 15:0, floor 64
+   * - 0x134
+     - ``HIT_CAP``
+     - RW
+     - 4
+     - 3:0 row hits allowed to a bank while an older miss to it waits, floor 1
+   * - 0x138
+     - ``TURN_AGE``
+     - RW
+     - 32
+     - 7:0 cycles after which a waiting column command stops younger ones of the other direction, floor 2
+   * - 0x200
+     - ``PIM_CTRL``
+     - RW
+     - 0
+     - 0: ``ENABLE``
+   * - 0x204
+     - ``PIM_REGION_LO``
+     - RW, deferred
+     - 1
+     - 14:0 first row of the PIM row region
+   * - 0x208
+     - ``PIM_REGION_HI``
+     - RW, deferred
+     - 0
+     - 14:0 last row of the PIM row region (the region is empty while LO is above HI)
+   * - 0x20C
+     - ``PIM_FORCE``
+     - RW
+     - 1024
+     - 15:0
+   * - 0x210
+     - ``PIM_GAP``
+     - RW
+     - 4096
+     - 15:0
+
+A write to a deferred register takes effect, and is acknowledged, only once the
+intake, every queue and every descriptor queue are empty. A write to a timing
+register applies to commands that start their timers after it.
+
+Ordering
+--------
+
+The reference model executes requests one at a time in acceptance order, with a
+descriptor set placed at the acceptance of its last descriptor. Each read column
+access returns the data of the latest write to its pseudo-channel, bank, row and
+column that comes before it in that order (a write of transaction ID ``t`` to
+column ``c`` writes the value ``(t, c)``; ``PWR`` of set ``k`` writes ``(k, c)`` to
+column ``c`` of its row in every bank of its channel). The scheduler reorders,
+but every read returns what the reference returns. It keeps these orders, and
+leaves all others free:
+
+* Two requests to the same pseudo-channel, bank and row, at least one of them a
+  write, complete in acceptance order, whatever their columns.
+* A request to a row inside the PIM row region and a descriptor set keep their
+  acceptance order, with the set placed at its last descriptor.
+* Descriptor sets run in acceptance order.
+* The column commands of one request leave in column order.
+
+Outside the region, normal requests pass PIM work freely. Two reads may pass each
+other even on one address. A request completes when its last column command is at
+the lane pins, and a set when its window's final ``PREA`` is.
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` are each synchronized to their own clock, on
+assertion and on release, with three flip-flops. The logic of a domain is in
+reset from the third rising edge of its clock after its reset pin is low until
+the third rising edge after the pin is high again.
+
+While the core is in reset, ``noc_req_ready`` is low, every lane bit and
+``fwd_clkN`` are low, ``dp_col_valid`` is zero, and ``csr_ack`` stays low. A
+request accepted in the two cycles before the core enters reset is dropped. A
+register transfer that is waiting when the core is reset completes after the
+core leaves reset. The core reset clears every queue and descriptor queue and
+returns every register to its reset value.
+
+After the core leaves reset, every bank is taken to be open with its timers
+running at 255 cycles. Each pseudo-channel issues ``PREA`` 256 cycles after the
+reset ends and ``noc_req_ready`` rises ``T_RP`` cycles after that ``PREA``, at
+the latest four cycles later.
+
+While cfg_rst_n is active, ``csr_ack`` is low and the port takes no transfer. A
+transfer under way is dropped. The core domain is not affected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+   * - ``core_rst_n``
+     - 32 core_clk cycles and 4 cfg_clk cycles (at least 35.6 ns)
+   * - ``cfg_rst_n``
+     - 8 cfg_clk cycles (40 ns)
+
+The first cycle in which the port can take a transfer after a reset is the
+first with ``noc_req_ready`` high (core) or the first rising edge of cfg_clk after
+the domain leaves reset (register port).
