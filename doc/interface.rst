@@ -379,19 +379,23 @@ pseudo-channel: ``ACTAB`` as an ``ACT`` (and as one activate for ``T_RRD`` and
 ``T_FAW``), ``MAC`` as a ``RD``, ``PWR`` as a ``WR``, and ``PREA`` as a ``PRE``. A bank
 must be precharged before ``REF``. A row must be open before a column command.
 
-Every timing register is 8 bits wide. A value below its floor is stored as the
-floor and reads back so. Each resets to 255, the slowest legal value, apart from
-``T_REFI``.
+The timing registers from ``T_RCD`` to ``T_RFC`` are 8 bits wide and reset to 255,
+the slowest legal value. ``T_REFI``, ``HIT_CAP`` and ``TURN_AGE`` have the widths,
+floors and reset values given under Registers. A value below its floor is stored
+as the floor and reads back so.
 
 Refresh
 -------
 
 Each pseudo-channel owes one ``REF`` every ``T_REFI`` cycles, to banks 0 to 15 in
-turn. An owed refresh closes its bank if it is open (one cycle with its columns
+turn, so each bank is refreshed once in ``16 x T_REFI`` cycles. The reset value of
+219 cycles is 3.9 us divided among 16 banks at 900 MHz. An owed refresh closes its bank if it is open (one cycle with its columns
 blocked, then ``PRE``), waits ``T_RP`` and issues ``REF``. At most eight refreshes
 may be owed at once. While a PIM window is requested or open, no new refresh
 starts, and owed ones are caught up after it. A window is requested only when no
-pseudo-channel owes a refresh.
+pseudo-channel owes a refresh. Software must program the timing registers so that
+the longest window, from its request to its end, lasts less than ``7 x T_REFI``
+cycles. The specification, section PIM window, derives that length.
 
 PIM windows
 -----------
@@ -521,7 +525,7 @@ ignores writes.
    * - 0x130
      - ``T_REFI``
      - RW
-     - 3510
+     - 219
      - 15:0, floor 64
    * - 0x134
      - ``HIT_CAP``
@@ -582,23 +586,47 @@ leaves all others free:
 * Descriptor sets run in acceptance order.
 * The column commands of one request leave in column order.
 
-Outside the region, normal requests pass PIM work freely. Two reads may pass each
+Outside the region, normal requests pass PIM work freely. A descriptor's row must
+lie inside the region. If it does not, the order between the set and normal
+requests to that row is free, and reads of the columns that its ``PWR`` writes
+return either value. While ``PIM_CTRL.ENABLE`` is clear no window opens, so
+software must not clear it while a complete set is queued and region requests
+may follow it. Two reads may pass each
 other even on one address. A request completes when its last column command is at
 the lane pins, and a set when its window's final ``PREA`` is.
+
+Latency
+-------
+
+A read to an idle bank reaches its lane pins as ``ACT`` at the fifth rising edge
+after the edge at which it was taken, so its latency counts as 5 cycles. The
+bound is 6. A read counts as one to an idle bank when, at the edge at which it is
+taken, its bank is closed with ``T_RP``, ``T_RFC``, ``T_RRD`` and ``T_FAW`` met for an
+``ACT`` to it, its pseudo-channel has no row command pending (no queued request
+that needs an ``ACT`` or ``PRE``), no refresh is owed or running there, and no PIM
+window is requested or open.
+
+``TURN_AGE`` counts the cycles in which the oldest waiting column entry of one
+direction has been a row hit with no ordering wait, but was not granted while a
+younger entry of the other direction was. Once the count reaches ``TURN_AGE``, no
+column command of the other direction is granted in that pseudo-channel until the
+waiting entry issues.
 
 Resets
 ------
 
 ``core_rst_n`` and ``cfg_rst_n`` are each synchronized to their own clock, on
-assertion and on release, with three flip-flops. The logic of a domain is in
-reset from the third rising edge of its clock after its reset pin is low until
-the third rising edge after the pin is high again.
+assertion and on release, with three flip-flops. The internal reset of a domain is
+asserted at the third rising edge of its clock at which the pin is seen low, so its
+registers take their reset values at the fourth. It is released in the same way.
 
 While the core is in reset, ``noc_req_ready`` is low, every lane bit and
-``fwd_clkN`` are low, ``dp_col_valid`` is zero, and ``csr_ack`` stays low. A
-request accepted in the two cycles before the core enters reset is dropped. A
-register transfer that is waiting when the core is reset completes after the
-core leaves reset. The core reset clears every queue and descriptor queue and
+``fwd_clkN`` are low, and ``dp_col_valid`` is zero. Every request accepted before
+the core enters reset that has not completed is dropped. ``csr_ack`` is low from
+the fourth rising edge of cfg_clk after ``core_rst_n`` falls until the core leaves
+reset. A transfer acknowledged before that returns data read before the reset. Any
+other transfer that is waiting when the core is reset is performed, and
+acknowledged, after the core leaves reset. The core reset clears every queue and descriptor queue and
 returns every register to its reset value.
 
 After the core leaves reset, every bank is taken to be open with its timers
@@ -615,10 +643,10 @@ transfer under way is dropped. The core domain is not affected.
    * - Reset
      - Minimum low time
    * - ``core_rst_n``
-     - 32 core_clk cycles and 4 cfg_clk cycles (at least 35.6 ns)
+     - 40 core_clk cycles and 8 cfg_clk cycles (at least 44.4 ns)
    * - ``cfg_rst_n``
      - 8 cfg_clk cycles (40 ns)
 
-The first cycle in which the port can take a transfer after a reset is the
+The specification, section Resets, derives these lengths. The first cycle in which the port can take a transfer after a reset is the
 first with ``noc_req_ready`` high (core) or the first rising edge of cfg_clk after
 the domain leaves reset (register port).

@@ -1,0 +1,215 @@
+Ontinyent-SCH design review
+===========================
+
+The plan was reviewed before design work began, by working concrete cases
+through it and recomputing its budgets. A second review followed the first fixes
+(rows R2-1 to R2-6). Every fix below is part of the specification. Testbench run
+names are those of the testbench, and the Murphi models are the two described
+under Ordering in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A read granted at edge 10 is at the pins at 12, and a precharge granted
+       at 12 with ``T_RTP`` of 2 is at the pins at 13, one cycle later. Write
+       recovery is short the same way, and a freed entry can be rewritten while
+       its last SRAM read is pending.
+     - serious
+     - Spacing is defined at the lane pins, column-to-row timers load their
+       value plus one, and an entry is freed a cycle after its last column grant.
+     - testbench run ``protocol_floors``, Murphi pipeline model
+   * - DR-2
+     - Activates to banks 0 and 4 granted at edges 11 and 12 are one cycle apart
+       against ``T_RRD`` of 2, because the ready bit is stale in the lag cycle.
+       A read then a write to another bank group breaks ``T_RTW`` the same way.
+     - serious
+     - The grant register blocks, for one cycle, every activate and refresh after
+       an activate or refresh, and after a column its bank group, the other
+       direction and, while ``T_CCD_S`` is above one, every column.
+     - testbench run ``pairs_floor``, Murphi pipeline model
+   * - DR-3
+     - Bank 0 is open on row R, an older entry misses and a younger one hits.
+       Both pickers grant bank 0 in one cycle and the read reaches a closed bank.
+       Refresh does the same, and a stream of hits starves the miss.
+     - serious
+     - A precharge needs the bank's row-hit OR clear, ``HIT_CAP`` limits a run of
+       hits, and refresh blocks the bank's columns for a cycle before its
+       precharge.
+     - testbench run ``pick_same_bank``, Murphi pipeline model
+   * - DR-4
+     - Reads to idle banks 0, 4, 8 and 12 in cycles 0 to 3 get activates at 5, 7,
+       9 and 11, so the fourth takes 8 cycles. A read behind a full queue waits
+       in the intake for tens of cycles.
+     - serious
+     - Credit-based ready, and a precise definition of a read to an idle bank.
+     - testbench run ``idle_activate`` with back-pressure and background traffic
+   * - DR-5
+     - A read to bank 3 is inserted on the edge that refresh closes bank 3 and
+       takes row-hit 1 from the old state. A write inserted as an older read
+       retires keeps a stale hazard bit, and two entries wait on each other.
+     - serious
+     - Insertion uses the bank table's next state and the next valid vector.
+     - Murphi pipeline model, testbench run ``insert_same_edge``
+   * - DR-6
+     - An in-region read to a closed bank is followed by descriptor D, which waits
+       for it. A forced window stops activates, so neither can finish.
+     - serious
+     - Descriptors come in sets of four, and a window opens only when all four
+       head descriptors have their waits met.
+     - Murphi pipeline model, testbench run ``pim_order``
+   * - DR-7
+     - With eight independent per-bank refresh rounds some bank is nearly always
+       refreshing, so no cycle has all 128 banks free and PIM never runs.
+     - serious
+     - A requested window stops new refreshes, opens when the running ones end,
+       and owed refreshes are caught up after it.
+     - testbench run ``pim_refresh``
+   * - DR-8
+     - The hazard check needs the start column, which is only in the SRAM.
+     - minor
+     - Hazards compare pseudo-channel, bank and row only.
+     - testbench run ``hazard_columns``
+   * - DR-9
+     - A row-hit stream that stays in one bank group gives four column commands
+       per cycle, since ``T_CCD_L`` is at least two.
+     - minor
+     - The workload stream alternates bank groups, and the bar is 7,800 per
+       1,000 cycles.
+     - testbench run ``workload``, figure ``column_commands_per_kcycle``
+   * - DR-10
+     - An activate needs two clocks of the device's row bus.
+     - minor
+     - Each slot's 20 row bits carry a whole row command, and the PHY sequences
+       it onto the device.
+     - lane decoder in every testbench run
+   * - DR-11
+     - A full descriptor queue drops ready for all traffic, the number of columns
+       after ``dp_col_stall`` was not stated, and repeated transaction IDs make
+       reports ambiguous.
+     - minor
+     - ``DESC_FILL`` reports the fill, the stall takes effect at the third edge,
+       and transaction IDs are unique per pseudo-channel.
+     - testbench runs ``desc_full`` and ``col_stall``
+   * - DR-12
+     - After power-up the gate enable is X, so the reset never reaches the queue.
+       A drain precharge to an idle pseudo-channel is lost behind a closed gate
+       and the window waits forever.
+     - serious
+     - The enable also covers an insertion on its way, the cycle after any
+       command, and reset.
+     - four-state simulation, testbench run ``gate_idle``
+   * - DR-13
+     - The acknowledge is in the cfg_clk synchronizer when the core resets, and
+       ``csr_ack`` pulses with read data 0.
+     - serious
+     - A copy of the core reset on cfg_clk clears the acknowledge synchronizer
+       and holds ``csr_ack`` low, and the transfer runs again after the reset.
+     - testbench run ``csr_core_reset``
+   * - DR-14
+     - An activate leaves at edge 101, the core resets at 103, and the first read
+       after reset activates the same bank again.
+     - serious
+     - After reset every bank counts as open, ``PREA`` is issued, ready rises
+       after ``T_RP``, and timing registers reset to 255.
+     - testbench run ``core_reset_traffic`` with a device model that keeps its
+       banks across the reset
+   * - DR-15
+     - A write outside the region is accepted, the region grows over its row, and
+       a later descriptor on that row runs first.
+     - serious
+     - Region writes take effect when the block is empty, and timers load their
+       parameter when they start.
+     - testbench run ``region_rewrite``
+   * - DR-16
+     - A forwarded clock gated by the lane's own valid bit gives the first edge a
+       cycle late.
+     - minor
+     - Each forwarded clock runs whenever the core is out of reset.
+     - lane decoder from the first command after reset
+   * - DR-17
+     - The data leaves a flop about 60 ps after the forwarded clock leaves its
+       gate at SS, against a window of 45 ps.
+     - serious
+     - A matched delay after each lane gate, and a window budget per corner.
+     - lane window script at SS, TT and FF, sign-off port check
+   * - DR-18
+     - M2 and M8 both run east to west, so via stacks reach only the rails under
+       each M8 strap.
+     - serious
+     - Vertical M5 straps cross every rail, M8 crosses M5, and M9 forms the pins.
+     - sign-off grid and drop checks, early drop analysis at placement
+   * - DR-19
+     - With RVT clock cells the insertion delay is about 390 ps against 350 ps.
+     - minor
+     - LVT clock buffers and gates.
+     - clock tree script at every corner
+   * - DR-20
+     - Macro pins face east or west only.
+     - minor
+     - Facing pairs (R0 and MY) around a shared pin channel, with the orientation
+       named by the floorplan script.
+     - CI floorplan check
+   * - DR-21
+     - Each SRAM input needs about 63 ps of hold at FF against about 36 ps from a
+       flop, which is 1,300 to 3,300 hold buffers.
+     - minor
+     - Tie the write mask and unused data bits, and count hold cells in the
+       budget.
+     - sign-off hold at FF
+   * - DR-22
+     - Scan ports were timed on cfg_clk.
+     - minor
+     - Scan ports are timed in ``shift`` on their chain's clock, with ``scan_en``
+       and ``scan_mode`` at 0 in ``func``.
+     - sign-off constraint check in both modes
+   * - DR-23
+     - The 1.5 to 1 ratio was applied to the core.
+     - minor
+     - The ratio applies to the die, and the core is derived.
+     - CI floorplan check
+   * - R2-1
+     - D0 is accepted, region reads to PC0 wait for D0 and fill the queue, ready
+       falls, and D1 to D3 never arrive.
+     - serious
+     - A set takes its place at its fourth descriptor, and region requests
+       accepted earlier precede the whole set.
+     - Murphi message model, testbench run ``pim_partial_set``
+   * - R2-2
+     - A row hit waiting for a descriptor keeps its bank open, so the window
+       never starts. A capped hit blocks the precharge the same way.
+     - serious
+     - Capped hits and hits waiting for a set are left out of the row-hit OR, and
+       the drain precharges regardless of hits.
+     - Murphi pipeline model, testbench run ``pim_drain_hits``
+   * - R2-3
+     - A steady read stream starves an older write forever through ``T_RTW``.
+     - serious
+     - ``TURN_AGE`` blocks younger columns of the other direction once an older
+       entry has waited that long.
+     - testbench run ``turn_age``
+   * - R2-4
+     - Back-to-back windows postpone refresh past the device limit.
+     - serious
+     - A window is requested only when no refresh is owed, and its length counts
+       against the limit of eight.
+     - testbench run ``pim_refresh_limit``
+   * - R2-5
+     - A column to a bank is granted in the cycle after its precharge grant.
+     - serious
+     - After every precharge grant the grant register blocks columns to that bank
+       until the table and row-hit bits have updated.
+     - testbench run ``protocol_floors``, Murphi pipeline model
+   * - R2-6
+     - An asynchronous reset assertion between edges leaves a half-cleared lane
+       register and sends a corrupt command to a stack that is not reset.
+     - serious
+     - Assertion is synchronized by three flops in ``sch_reset_sync``, and the
+       minimum reset lengths include those cycles.
+     - testbench run ``reset_assert_phase``, four-state simulation

@@ -1,0 +1,792 @@
+Ontinyent-SCH specification
+===========================
+
+Ontinyent-SCH schedules commands for four HBM3 channels of a PIM-capable stack.
+Each channel is split into two pseudo-channels of 16 banks, so the block serves
+eight pseudo-channels (PC0 to PC7) and 128 banks. Requests arrive one per cycle
+from the network-on-chip on the north edge and are steered to the queue of
+their pseudo-channel. There an oldest-row-hit-first picker issues up to one row
+command and one column command per cycle. Commands leave on four PHY lanes on
+the south edge, one lane per channel, each with its own forwarded clock, and
+every read or write column command is reported to the data-path neighbor on the
+east edge. Timing parameters and the PIM window policy are written through a
+register port on the west edge, which runs on its own clock.
+
+PIM work is block-wide. Software sends descriptors in sets of four, one per
+channel. When a PIM window opens, normal traffic stops taking new activates,
+every bank is closed, and the four PIM sequencers issue all-bank commands in the
+same cycles on all eight pseudo-channels. One PIM command therefore updates all
+128 bank timers.
+
+The ports, request and command bit maps, registers and the outcome of every
+request are given in "Ontinyent-SCH interface". This document covers how the
+block is built and why its sizes and margins are what they are. All cycle
+counts are core_clk cycles unless stated otherwise.
+
+The block is implemented flat as one level, ``ontinyent_sch``. The intake, the
+PIM window and the report path touch every channel in every cycle, so a channel
+partition would add boundary budgets without making closure easier.
+
+Units
+-----
+
+Every unit is one module in one file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - Module
+     - Count
+     - Contents
+   * - ``sch_intake``
+     - 1
+     - port register at the north pins, skid buffer, decode, distribution
+       register per channel, queue and descriptor credits, set counter
+   * - ``sch_queue``
+     - 8
+     - QUEUE_DEPTH entries with valid, row, bank, kind, columns left, age
+       matrix, hazard mask, set wait and turnaround age in flops, payload in
+       one 32x46 SRAM
+   * - ``sch_bank_table``
+     - 8
+     - per bank the open flag, open row and timers, kept as registered ready
+       bits
+   * - ``sch_timing_check``
+     - 8
+     - pseudo-channel timers (four-activate window, activate spacing, column
+       spacing by bank group, read and write turnaround, refresh)
+   * - ``sch_picker``
+     - 8
+     - row picker and column picker with registered grants
+   * - ``sch_refresh``
+     - 8
+     - per-bank refresh in round robin, owed-refresh count
+   * - ``sch_pim_seq``
+     - 4
+     - descriptor queue in one 128x64 SRAM, all-bank burst generation
+   * - ``sch_pim_window``
+     - 1
+     - window policy, drain, lockstep start of the four sequencers
+   * - ``sch_lane``
+     - 4
+     - command encoder, 72 output registers at the south pins, forwarded-clock
+       gate and matched delay
+   * - ``sch_report``
+     - 1
+     - column reports registered at the east pins, stall input register
+   * - ``sch_csr_port``, ``sch_csr``
+     - 1 each
+     - cfg_clk front end and handshake, core_clk register file
+   * - ``sch_pchan``, ``sch_channel``, ``ontinyent_sch``
+     - 8, 4, 1
+     - grouping of one pseudo-channel, of one channel (two pseudo-channels, a
+       PIM sequencer and a lane), and the top
+   * - ``sch_sram_32x46``, ``sch_sram_128x64``, ``sch_clock_gate``,
+       ``sch_sync``, ``sch_reset_sync``
+     -
+     - wrappers for the macros, the clock gate, the two-flop synchronizer and
+       the three-flop reset synchronizer
+
+QUEUE_DEPTH may be 12 to 24 and is planned at 16. Throughput does not depend on
+it. It is fixed once from the trial synthesis, at the value that brings the
+placed count nearest 50,000 cells. The payload SRAM has 32 words, so every depth
+in the range maps an entry index straight to an SRAM address.
+
+The pseudo-channel is written first, because the one-cycle pick closes inside it.
+
+Pipeline
+--------
+
+The request port leaves under 400 ps inside the block, so its inputs go straight
+into flops at the north pins and ``noc_req_ready`` comes straight from a flop.
+The skid buffer behind the port register takes the one request that can arrive
+after ready falls. Ready is high only while every queue and descriptor queue has
+a credit for each request that can be between the pins and the queue (port
+register, skid buffer and distribution register), so an accepted request never
+waits in the intake.
+
+The acceptance cycle is the cycle at whose closing edge ``noc_req_valid`` and
+``noc_req_ready`` are both high. We number that cycle's opening edge 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Edge
+     - Register loaded
+     - Place
+   * - 0
+     - requester launches valid and data
+     - network-on-chip
+   * - 1
+     - port register (the transfer edge)
+     - north pins, centre
+   * - 2
+     - distribution register
+     - top of the channel's column
+   * - 3
+     - queue entry in flops and payload SRAM
+     - pseudo-channel
+   * - 4
+     - row grant
+     - picker
+   * - 5
+     - lane output register
+     - south band
+
+A read to an idle bank therefore has its activate at the lane pins at edge 5,
+five cycles after the start of the acceptance cycle. The requirement is six, so
+one cycle is spare, and any stage added later must come out of it. A read counts
+as a read to an idle bank when, at its acceptance, its bank is closed and past
+its timers, its pseudo-channel has no row command pending, and no refresh or PIM
+window is in progress there. Back-to-back activates to other banks are still
+spaced by ``T_RRD`` and ``T_FAW``.
+
+The pick
+~~~~~~~~
+
+The pick closes in one cycle, from timing-eligible entries to a registered
+grant. Eligibility uses only registered state: the per-bank ready bits, the
+per-entry row-hit bits (updated when the bank opens or closes a row), the
+pseudo-channel's spacing and window ready bits, and the hazard mask. A new entry
+takes its row-hit bit from the bank table's next state and its hazard mask from
+the next valid vector, so an update on the same edge as the insertion is never
+missed.
+
+Timers update one cycle after the grant. During that cycle the grant register
+blocks every command that a timer started by the grant could forbid:
+
+* after an activate or refresh, every activate and refresh of the
+  pseudo-channel,
+* after a column command, columns to its bank group, columns of the other
+  direction, and every column while ``T_CCD_S`` is above one,
+* after any precharge (from the picker, refresh or the window's drain), columns
+  to that bank, and after ``PREA`` every column of the pseudo-channel, until the
+  bank table and the row-hit bits have updated.
+
+Every timing parameter has a floor of two cycles except ``T_CCD_S``, whose floor
+is one. With these floors the one-cycle lag never lets an illegal command
+through.
+
+Column commands take their column from the payload SRAM. The grant addresses the
+SRAM, the data arrives a cycle later and is encoded into the lane register, so a
+column command is at the pins two cycles after its grant and a row command one
+cycle after. All spacing is defined at the lane pins. Timers from a column
+command to a row command (``T_RTP``, ``T_WR``) are loaded with their value plus
+one, and an entry is freed one cycle after its last column grant, when its last
+SRAM read is done. The column report is loaded on the same edge as the lane
+register.
+
+Row hits, precharge and turnaround
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The column picker takes the oldest eligible row hit and the row picker the
+oldest eligible miss. A precharge is eligible only while no entry holds a row hit
+on that bank, which is a registered per-bank OR of the row-hit bits, so the two
+pickers never act on one bank in one cycle.
+
+Two kinds of hit are left out of that OR, because they would keep a bank open
+forever. The first is a hit past the cap: once ``HIT_CAP`` hits have been granted
+to a bank while an older miss to it waits, younger hits to the bank wait for
+that miss. The second is a hit that waits for a descriptor set (see Ordering).
+Neither kind is column-eligible, so leaving it out cannot let a column meet a
+precharge.
+
+Refresh and the window's drain do not look at hits. Each blocks the bank's
+columns for one cycle and then precharges it.
+
+A steady stream of reads could hold an older write back forever through
+``T_RTW``. Each entry therefore counts the cycles for which it has been a row hit
+with no hazard bit set and no cap or set wait. Once that count reaches
+``TURN_AGE``, younger column commands of the other direction in the
+pseudo-channel are blocked until the entry issues. The oldest aged entry is
+never blocked by this rule, so it cannot deadlock.
+
+Refresh
+~~~~~~~
+
+Each pseudo-channel owes one per-bank refresh every ``T_REFI`` cycles, to banks
+0 to 15 in turn, and may owe at most eight. A PIM window is requested only when
+no pseudo-channel owes a refresh. From the request to the end of the window no
+new refresh starts, and the refreshes that fall due meanwhile are caught up
+afterwards. The longest window must stay under eight refresh intervals, which
+bounds the programmed parameters (see Ordering).
+
+Ordering
+--------
+
+Rules
+~~~~~
+
+The reference model executes requests one at a time in acceptance order on a
+memory of 128 banks. A descriptor set takes its place in that order when its
+fourth descriptor is accepted. The scheduler reorders, but every read must return
+what the reference returns. The block keeps these orders and leaves all others
+free:
+
+* Two normal requests to the same pseudo-channel, bank and row, at least one a
+  write, complete in acceptance order. Columns are not compared, because the
+  start column lives only in the payload SRAM. This orders some pairs that need
+  no order, which costs nothing on a read stream.
+* A normal request to a row in the PIM row region and a descriptor set keep
+  their order, with the set placed at its fourth descriptor.
+* Sets run in order, one per window.
+
+On insertion, each normal entry records a hazard mask of the older entries it
+conflicts with and is not eligible while any bit is set. Bits clear as the older
+entries retire. Without the mask, a younger write could pass an older read that
+is held back by ``T_WTR``.
+
+An in-region normal request records the number of whole sets accepted before
+it and waits until ``SETS_DONE`` reaches that number. A set waits until every
+normal request to a row in the region that was accepted before its fourth
+descriptor has retired. Requests accepted between the first and the fourth
+descriptor of a set come before the whole set and never wait for it. Placing a
+set at its first descriptor would deadlock: with D0 accepted, in-region requests
+to PC0 wait for D0 and fill the queue, ready falls, and D1 to D3 never arrive.
+
+Software keeps every descriptor's row inside the region, because the block
+orders PIM work only against in-region requests.
+
+PIM window
+~~~~~~~~~~
+
+A window opens only when all four head descriptors have their waits met, so
+normal activates never stop while a descriptor waits on a normal request. The
+window policy, the drain and the burst sequence are given in the interface. A
+write to ``PIM_REGION_LO`` or ``PIM_REGION_HI`` takes effect only once the
+intake, the queues and the descriptor queues are empty, and its acknowledge
+waits until then. A timer loads its parameter when it starts, so a timing write
+during traffic applies to later commands only.
+
+A window lasts at most
+
+   W = T_RAS + T_RP + T_RFC + T_RCD + 15 T_CCD_L + T_WR + T_RP + 2
+
+cycles from its request to its end. This adds the steps in series, starting
+with a refresh in progress on a bank that was opened just before the request.
+Since no refresh is owed at the request, the number owed at the end is at most
+``ceil(W / T_REFI)``, which must not exceed eight. At the reset values (255 for
+every parameter and 219 for ``T_REFI``) W is 5,357 cycles and 25 refreshes would
+be owed, so the reset values are not usable with PIM windows and software must
+program the timing registers first. The bound fails only for a short ``T_REFI`` with long column
+spacing, which software must not program.
+
+Refinement argument
+~~~~~~~~~~~~~~~~~~~
+
+We show correctness as a refinement in the sense of "Verifying Tomasulo's
+algorithm by refinement" (section 2). The abstract system is the in-order
+reference and the concrete system is the scheduler. The observation is the data
+that each read column access returns, bank by bank. The reference takes its step
+for a request when the request takes its place in the order (at acceptance, or
+at the fourth descriptor of a set). It can therefore always step and every step
+is one of its own, which are the paper's first two conditions.
+
+For the third condition we follow the proof sketch of section 5 of the paper.
+The queue plays the reservation stations, the hazard mask and the set wait play
+the busy operand tags, and a column command at the lane pins plays the result on
+the bus. Each entry carries, as an auxiliary field that no logic reads, the value
+that the reference returns at its step, which is the paper's predicted value.
+The prediction is correct if, whenever a read column command is at the pins, the
+last write to its pseudo-channel, bank, row and column that reached the pins
+before it is the latest such write that precedes it in the order.
+
+For two normal requests this follows from the hazard rule. Every earlier write
+to the same row has completed before the read is eligible, every later one waits
+for the read, and writes to one row complete in order among themselves. For a
+normal request and a ``PWR`` the region rule gives the same, since both touch a
+row in the region. Sets run in order, so ``PWR`` and ``MAC`` keep their order.
+Once all requests complete, every read has returned its predicted value, and the
+predicted values are the reference's.
+
+Model checking
+~~~~~~~~~~~~~~
+
+Both rules are model-checked in Murphi before the queue and picker RTL is
+written. The message model has two requests and one descriptor set on one bank,
+and any message that a state does not expect is an error. The pipeline model
+covers one pseudo-channel with two banks and three entries, cycle by cycle, with
+the bank table, the one-cycle timer lag, the grant-register blocks, insertion on
+the same edge as a close or a retirement, one set, refresh and the window. Both
+check data, order and deadlock. Neither model had been run when this was
+written. Their results, and every counterexample as a testbench case, are to be
+added here.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Size (um)
+     - Count
+     - Bits used
+   * - Payload (transaction ID, start column, length, QoS, kind)
+     - ``fakeregfile_32x46``
+     - 6.08 x 16.80
+     - 8
+     - 25 of 46
+   * - PIM descriptors (operation, row, start column, count)
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.60
+     - 4
+     - 26 of 64
+
+Both macros have one write and one read port on core_clk, pins on one long edge
+on M4, and blockages on M1 to M4. They come with a typical Liberty view only
+(218 ps clock to output, 50 ps setup and hold). Sign-off applies a 10% derate to
+typical-only views, so every timing figure that passes through a macro is an
+estimate. The SRAM read path has one cycle from the grant edge and one from the
+read edge. With the derate the read data arrives about 240 ps after its edge,
+which leaves about 830 ps for the encoder and the wire down to the lane register.
+
+The hold requirement at each input is about 63 ps (50 ps, derated, plus 8 ps of
+uncertainty), while a scan flop gives about 36 ps at FF. Every input pin that
+can switch therefore needs one or two hold buffers. To keep their number down,
+the write mask is tied high and unused data bits are tied. That leaves 37 inputs
+per payload macro and 42 per descriptor macro, 464 in all, or about 500 to 1,000
+hold cells, which are counted in the cell budget. The pin channels in the
+floorplan have room for them.
+
+The simulation models of the macros in the kit cannot be used, so the project
+keeps its own behind the wrappers. A read and a write of one address in one
+cycle cannot happen by construction, and the model returns X if they do.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup / hold uncertainty
+     - Domain
+   * - core_clk
+     - port ``core_clk``
+     - 1.1111 ns
+     - 35 / 8 ps
+     - everything but the register front end
+   * - cfg_clk
+     - port ``cfg_clk``, asynchronous
+     - 5 ns
+     - 150 / 8 ps
+     - ``sch_csr_port`` front end
+   * - fwd_clk0 to fwd_clk3
+     - generated from core_clk at ports ``fwd_clk0`` to ``fwd_clk3``
+     - 1.1111 ns
+     - none
+     - lane pins
+
+The forwarded clocks get no uncertainty because their jitter is common to the
+lane's data and clock. The modes are ``func`` and ``shift``. In ``shift``
+core_clk and cfg_clk both run at 10 ns with ``scan_en`` and ``scan_mode`` at 1.
+There is no capture mode in the sign-off set.
+
+Register port
+~~~~~~~~~~~~~
+
+The register port is a four-phase level handshake. The front end captures a
+transfer in cfg_clk flops and raises a request level, which ``sch_sync`` brings
+into core_clk. The core performs the access, holds the read data steady and
+raises an acknowledge level. The acknowledge is synchronized back, and on its
+rising edge the front end loads the read data into its own cfg_clk register,
+pulses ``csr_ack``, drops the request and waits for the acknowledge to fall. Data
+crosses only while held steady under a synchronized level, and the crossing paths
+are bounded with ``set_max_delay`` of 1.1 ns. Every register access is
+idempotent (``MALFORMED`` is cleared by a write, never by a read), so an access
+that is repeated after a core reset does no harm.
+
+Resets
+~~~~~~
+
+Each domain has an active-low reset. ``sch_reset_sync`` synchronizes both
+assertion and release with three flops that have no asynchronous clear, and
+every other register uses a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. Assertion is synchronized too, because an asynchronous clear
+that reached the lane registers or a clock-gate enable between edges could send a
+half-cleared command to an HBM stack that is not being reset. In ``scan_mode``
+the synchronizers are bypassed.
+
+The core reset also reaches the cfg_clk domain through a second
+``sch_reset_sync`` on cfg_clk. That copy clears the acknowledge synchronizer and
+holds ``csr_ack`` low. It takes effect three cfg_clk edges after
+``core_rst_n`` falls, while the core side clears its acknowledge level after
+three core_clk edges. A transfer whose acknowledge was already on its way can
+still complete in between, and it must complete with the data read before the
+reset. The core's read-data register therefore has no reset, and the front end
+takes the data from its own register. Any other transfer pending at the reset is
+performed after the core leaves reset.
+
+A reset of one domain alone returns that domain's side of the handshake to idle.
+Both levels return to zero, so the other side recovers without help. While the
+core is in reset ``noc_req_ready`` is low and no command leaves.
+
+A core reset does not reset the HBM stacks, which may hold open rows. On leaving
+reset the scheduler takes every bank to be open with its timers at their maxima,
+issues ``PREA`` on every pseudo-channel, and raises ready after ``T_RP``. The
+timing registers reset to their slowest legal values.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+Each length is the time the pin must stay low, counted from an unknown state in
+every flop. A three-flop synchronizer takes three edges before its output is
+defined and asserted.
+
+``cfg_rst_n`` must clear the front end and then see the core drop its
+acknowledge, so that a stale acknowledge cannot complete the first transfer after
+the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - cfg_clk cycles
+   * - reset synchronizer output asserted
+     - 3
+   * - front end cleared, request level low
+     - 1
+   * - core sees the request fall through ``sch_sync`` and drops the acknowledge
+       (three core_clk cycles, 3.3 ns)
+     - 1
+   * - acknowledge synchronizer takes the low level
+     - 2
+   * - front end back in idle
+     - 1
+   * - total
+     - 8 (40 ns)
+
+``core_rst_n`` must clear the core, and its copy on cfg_clk must clear the
+register port side. The core must also stay in reset until the cfg_clk side has
+flushed the old acknowledge, so that a new acknowledge raised after the reset is
+seen as a fresh rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - core_clk cycles
+     - cfg_clk cycles
+   * - reset synchronizer output asserted
+     - 3
+     - 3
+   * - clock gates open on the reset term of their enable
+     - 1
+     -
+   * - synchronous reset applied, acknowledge synchronizer cleared
+     - 1
+     - 1
+   * - acknowledge synchronizer and edge detector refilled with the low level
+     -
+     - 3
+   * - total
+     - 5
+     - 7 (35 ns)
+
+The cfg_clk column sets the length. Seven cfg_clk cycles are 35 ns, or 31.5
+core_clk cycles. We ask for 8 cfg_clk cycles and 40 core_clk cycles (44.4 ns),
+which leaves one cfg_clk cycle for the phase of the two clocks.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates are LVT ICGx4 behind ``sch_clock_gate``, with the test enable
+on ``scan_en``. Each pseudo-channel's queue and bank table sit behind a gate that
+is enabled while it holds entries or running timers, while an insertion is on its
+way, in the cycle after any command to it (from the picker, refresh, the PIM
+sequencer or the drain), and while its domain is in reset. Each lane's
+forwarded clock has its own gate, which is enabled whenever the core is out of
+reset. Clock buffers and gates are LVT, because RVT cells put the insertion delay
+near 390 ps against the 350 ps limit.
+
+Scan
+~~~~
+
+There are 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``. Chains 0 to 14
+hold the core_clk flops, balanced in length and stitched by location. Chain 15
+holds the cfg_clk flops. Scan ports are timed in ``shift`` only, each on its
+chain's clock. In ``func``, ``scan_en`` and ``scan_mode`` are held at 0. The
+reset synchronizers stay off the chains, and no chain ends on the first stage of
+a synchronizer.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die is a rectangle of 1.5 to 1 with the long side south, sized at 54%
+starting utilization (cell area plus macro area over core area). The ratio
+applies to the die, and the core is derived from it with a margin of 2.16 um
+(eight rows) on every side for the pins and their buffers.
+
+The cell area is estimated at 7,000 um2 until the trial synthesis gives the real
+figure, which then replaces it in the sums below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - macros, 8 x 102.14 + 4 x 280.90 um2
+     - 1,941 um2
+   * - cells (estimate)
+     - 7,000 um2
+   * - core area needed, 8,941 / 0.54
+     - 16,557 um2
+   * - core, 2,935 sites x 386 rows
+     - 158.49 x 104.22 um (16,518 um2)
+   * - die
+     - 162.81 x 108.54 um (ratio 1.500)
+   * - starting utilization
+     - 54.1%
+
+Placement
+~~~~~~~~~
+
+::
+
+                   north: noc_req_*, core_clk, core_rst_n at the centre
+     +--------------+--------------+--------+--------------+--------------+
+     | P0|P1     D0 | D1     P2|P3 | intake | P4|P5     D2 | D3     P6|P7 |
+     |              |              |        |              |              |
+     |  channel 0   |  channel 1   |        |  channel 2   |  channel 3   |
+   W |  queues, bank tables, checkers and pickers per column              | E
+     |              |              |        |              |   reports    |
+     |   lane 0     |   lane 1     |        |   lane 2     |   lane 3     |
+     +--------------+--------------+--------+--------------+--------------+
+              south: lane0_cmd .. lane3_cmd, each with fwd_clkN in its middle
+
+Channel ``n`` owns the column above lane ``n``, so commands run straight south
+from its pickers to its lane registers. The macros stand in a row flush with the
+north edge. Their pins are on one long edge only, so they stand in facing pairs
+(R0 and MY) around a shared pin channel of 5.4 um. The two payload macros of a
+channel face each other, and the descriptor macros of channels 0 and 1, and of
+channels 2 and 3, face each other across the column boundary. The floorplan
+script names each macro's orientation and keeps a 1.08 um halo on the other
+sides. The row is 33.6 um deep and about 115 um wide, which leaves the intake its
+place at the centre.
+
+The intake sits at the centre of the north edge between channels 1 and 2, so its
+wires to the four columns are about equal. The lane output registers, each lane's
+clock gate and its matched delay are placed in a band along the south edge at
+their pins, and the report registers along the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+   * - north
+     - ``noc_req_*``, ``core_clk``, ``core_rst_n``, grouped at the centre
+     - M5
+   * - south
+     - ``lane0_cmd`` to ``lane3_cmd``, ``fwd_clk0`` to ``fwd_clk3``, each lane
+       under its column with its clock in the middle
+     - M5
+   * - east
+     - ``dp_col_*``
+     - M4
+   * - west
+     - ``csr_*``, ``cfg_clk``, ``cfg_rst_n``, ``scan_*``
+     - M4
+
+Pins are placed by script from the port names. The south edge holds 292 pins in
+about 160 um, a pitch of about 0.55 um, well above the M5 track pitch.
+
+Lane window
+~~~~~~~~~~~
+
+Every lane bit must switch within 45 ps of its lane's forwarded-clock edge at the
+pins, at SS, TT and FF. The data leaves a scan flop and the clock leaves a clock
+gate, and the two differ by about 66 ps at SS. Each forwarded clock therefore
+passes a matched delay of RVT buffers after its gate, sized to that difference at
+SS. Both arms then drive their pin through the same output buffer cell, so the
+10 fF load costs the same on both.
+
+The budget has four terms. The offset is what the matched delay leaves, because
+buffers and flops do not scale alike across corners. Rise against fall is the
+spread between rising and falling data, since the clock uses its rising edge
+only. OCV is 5% on each arm from the lane's leaf clock net to the pin. The leaf
+skew between the gate and the 72 flops is held to 15 ps by placing them in one
+band on one leaf net. Cell delays below come from the library tables at 20 ps
+input slew and are estimates until the lane window script measures the routed
+design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term (ps)
+     - SS
+     - TT
+     - FF
+   * - flop clock to output (SDFHx1, RVT)
+     - 91
+     - 62
+     - 45
+   * - gate clock to output (ICGx4, LVT)
+     - 25
+     - 19
+     - 15
+   * - matched delay
+     - 66
+     - 48
+     - 37
+   * - offset left (data after clock is positive)
+     - 0
+     - -5
+     - -7
+   * - rise against fall
+     - 3
+     - 2
+     - 2
+   * - OCV, 5% on both arms (about 290, 205 and 155 ps of arm)
+     - 15
+     - 10
+     - 8
+   * - leaf skew
+     - 15
+     - 15
+     - 15
+   * - worst side
+     - 33
+     - 32
+     - 32
+   * - margin to 45
+     - 12
+     - 13
+     - 13
+
+Lanes may differ from one another by up to 120 ps, because the PHY trains each
+lane on its own. The four lane gates hang off one branch of the core_clk tree
+along the south band, balanced to 20 ps. The spread is that balance, 5% on the
+unshared arms (about 24 ps) and the mismatch of the matched delays, about 50 ps
+in all.
+
+Power grid
+----------
+
+Signals route on M1 to M7, and M8 and M9 carry power. The cell rails on M1 and M2
+run east to west, as M8 does, so a via stack from M8 could reach only the rails
+directly under it. Vertical M5 straps therefore cross every rail, M8 straps
+cross the M5 straps with via stacks, and vertical M9 straps over them are the
+block's supply pins. Over the macros the same M5 straps cross their M4 supply
+stripes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Pitch of a VDD and VSS pair
+   * - M1, M2 rails
+     - east to west
+     - every row (0.54 um per pair)
+   * - M5 straps
+     - north to south
+     - 10.8 um
+   * - M8 straps
+     - east to west
+     - 10.8 um
+   * - M9 straps, supply pins
+     - north to south
+     - 21.6 um
+
+The static drop must stay at or under 2.5% of the supply on each rail, with
+1.8 mW for each 128x64 SRAM and 0.7 mW for each 32x46 SRAM (12.8 mW in all). No
+activity figure exists before the workload run, so we size the grid for 50 mW of
+logic, about 90 mA in all at 0.7 V, and the budget per rail is 17.5 mV. On the
+rails (M1 and M2 in parallel, about 28 ohm/um) fed from both sides every 10.8 um,
+the drop is about 0.6 mV. On a 0.144 um M5 strap (about 3.2 ohm/um) that feeds a
+10.8 um strip and is fed every 10.8 um by M8, it is about 2.7 mV. That leaves
+about 14 mV for M8, M9 and the via stacks, which the early drop analysis at
+placement checks. These figures are estimates until the workload run gives the
+activity.
+
+Cell mix
+--------
+
+Synthesis and placement use RVT cells, and the clock tree uses LVT. SLVT cells
+are allowed only when timing repair swaps a cell on a failing path, and the flow
+stops swapping at 30% to keep a margin under the specification's 35%. The share
+counts SLVT instances over all standard-cell instances, leaving out tap, fill
+and decap cells.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Target
+     - Limit
+     - Checked by
+   * - setup at SS, 0.63 V, 100 C, 5% OCV
+     - no negative slack, 35 ps (core_clk) and 150 ps (cfg_clk) uncertainty
+     - sign-off
+   * - hold at SS and FF
+     - no negative slack, 8 ps uncertainty
+     - sign-off
+   * - north port budget
+     - 725 ps in and out
+     - sign-off
+   * - east port budget
+     - 500 ps in and out
+     - sign-off
+   * - west port budget
+     - 2.5 ns in and out on cfg_clk
+     - sign-off
+   * - longest ``set_max_delay`` on a crossing
+     - 1.1 ns
+     - sign-off
+   * - core_clk insertion delay, every corner
+     - 350 ps or less
+     - own script
+   * - core_clk skew, every corner
+     - 80 ps or less
+     - own script
+   * - lane window at SS, TT and FF, per lane
+     - every bit within 45 ps of its forwarded-clock edge
+     - own script and sign-off
+   * - spread between lanes
+     - 120 ps or less
+     - own script
+   * - SLVT share
+     - 35% of cells or less
+     - own script
+   * - outline
+     - rectangle of 1.5 to 1, long side south, 54% starting utilization
+     - own script
+   * - routing layers
+     - signals on M1 to M7, power on M8 and M9
+     - sign-off
+   * - static IR drop per rail
+     - 2.5% or less
+     - sign-off
+   * - placed cells
+     - about 50,000
+     - placement report
+   * - ``column_commands_per_kcycle``
+     - 7,800 or more
+     - testbench
+   * - ``idle_activate_cycles``
+     - 6 or less
+     - testbench
+
+The testbench prints two figures. ``FIGURE column_commands_per_kcycle N`` counts
+column commands per 1,000 cycles over a 4,096-cycle window of the workload run's
+sustained row-hit stream, with refresh running and no window open. The stream
+alternates bank groups within each pseudo-channel, because ``T_CCD_L`` is at
+least two. The bar of 7,800 is 97.5% of eight per cycle.
+``FIGURE idle_activate_cycles N`` is the largest count, over every read to an
+idle bank in the run, from the opening edge of its acceptance cycle to the edge
+at which its activate is at the lane pins. That is the number of edges from the
+transfer edge plus one.
