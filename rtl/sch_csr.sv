@@ -168,7 +168,7 @@ module sch_csr (
       timing_q.t_rtp <= 8'd255;
       timing_q.t_wr <= 8'd255;
       timing_q.t_rfc <= 8'd255;
-      timing_q.t_refi <= 16'd3510;
+      timing_q.t_refi <= 16'd219;
       timing_q.hit_cap <= 4'd4;
       timing_q.turn_age <= 8'd32;
       enable_q <= 1'b0;
