@@ -1,6 +1,6 @@
 // Four-channel HBM3 command scheduler with all-bank PIM windows
 module ontinyent_sch #(
-  parameter int QUEUE_DEPTH = 16
+  parameter int QUEUE_DEPTH = 12
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
