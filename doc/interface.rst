@@ -598,9 +598,11 @@ the lane pins, and a set when its window's final ``PREA`` is.
 Latency
 -------
 
-A read to an idle bank reaches its lane pins as ``ACT`` at the fifth rising edge
-after the edge at which it was taken, so its latency counts as 5 cycles. The
-bound is 6. A read counts as one to an idle bank when, at the edge at which it is
+A read to an idle bank reaches its lane pins as ``ACT`` at most four rising edges
+after the edge at which it was taken. Counting the transfer edge as the first,
+as the pipeline table of the specification does, that is edge 5. The latency is
+measured as the number of edges from the transfer edge to the edge at which the
+``ACT`` is at the pins, and its bound is 6. A read counts as one to an idle bank when, at the edge at which it is
 taken, its bank is closed with ``T_RP``, ``T_RFC``, ``T_RRD`` and ``T_FAW`` met for an
 ``ACT`` to it, its pseudo-channel has no row command pending (no queued request
 that needs an ``ACT`` or ``PRE``), no refresh is owed or running there, and no PIM
