@@ -29,3 +29,33 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# Scan ports, timed in both modes on their chain's clock
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# Shift mode: the functional ports keep their budgets at the shift clock
+[[timing.port]]
+name = "noc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.725]
+output_ns = [0.0, 0.725]
+
+[[timing.port]]
+name = "dp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "csr_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "lane*"
+modes = ["shift"]
+output_ns = [0.0, 0.5]
