@@ -24,7 +24,7 @@ under Ordering in the specification.
      - serious
      - Spacing is defined at the lane pins, column-to-row timers load their
        value plus one, and an entry is freed a cycle after its last column grant.
-     - testbench run ``protocol_floors``, Murphi pipeline model
+     - testbench run ``random``, Murphi pipeline model
    * - DR-2
      - Activates to banks 0 and 4 granted at edges 11 and 12 are one cycle apart
        against ``T_RRD`` of 2, because the ready bit is stale in the lag cycle.
@@ -33,7 +33,7 @@ under Ordering in the specification.
      - The grant register blocks, for one cycle, every activate and refresh after
        an activate or refresh, and after a column its bank group, the other
        direction and, while ``T_CCD_S`` is above one, every column.
-     - testbench run ``pairs_floor``, Murphi pipeline model
+     - testbench run ``random``, Murphi pipeline model
    * - DR-3
      - Bank 0 is open on row R, an older entry misses and a younger one hits.
        Both pickers grant bank 0 in one cycle and the read reaches a closed bank.
@@ -42,7 +42,7 @@ under Ordering in the specification.
      - A precharge needs the bank's row-hit OR clear, ``HIT_CAP`` limits a run of
        hits, and refresh blocks the bank's columns for a cycle before its
        precharge.
-     - testbench run ``pick_same_bank``, Murphi pipeline model
+     - testbench run ``arbitration``, Murphi pipeline model
    * - DR-4
      - Reads to idle banks 0, 4, 8 and 12 in cycles 0 to 3 get activates at 5, 7,
        9 and 11, so the fourth takes 8 cycles. A read behind a full queue waits
@@ -56,26 +56,26 @@ under Ordering in the specification.
        retires keeps a stale hazard bit, and two entries wait on each other.
      - serious
      - Insertion uses the bank table's next state and the next valid vector.
-     - Murphi pipeline model, testbench run ``insert_same_edge``
+     - Murphi pipeline model, testbench run ``random``
    * - DR-6
      - An in-region read to a closed bank is followed by descriptor D, which waits
        for it. A forced window stops activates, so neither can finish.
      - serious
      - Descriptors come in sets of four, and a window opens only when all four
        head descriptors have their waits met.
-     - Murphi pipeline model, testbench run ``pim_order``
+     - Murphi pipeline model, testbench run ``pim``
    * - DR-7
      - With eight independent per-bank refresh rounds some bank is nearly always
        refreshing, so no cycle has all 128 banks free and PIM never runs.
      - serious
      - A requested window stops new refreshes, opens when the running ones end,
        and owed refreshes are caught up after it.
-     - testbench run ``pim_refresh``
+     - testbench run ``pim_queue``
    * - DR-8
      - The hazard check needs the start column, which is only in the SRAM.
      - minor
      - Hazards compare pseudo-channel, bank and row only.
-     - testbench run ``hazard_columns``
+     - testbench runs ``random`` and ``cases``
    * - DR-9
      - A row-hit stream that stays in one bank group gives four column commands
        per cycle, since ``T_CCD_L`` is at least two.
@@ -96,7 +96,7 @@ under Ordering in the specification.
      - minor
      - ``DESC_FILL`` reports the fill, the stall takes effect at the third edge,
        and transaction IDs are unique per pseudo-channel.
-     - testbench runs ``desc_full`` and ``col_stall``
+     - testbench runs ``pim_queue`` and ``arbitration``
    * - DR-12
      - After power-up the gate enable is X, so the reset never reaches the queue.
        A drain precharge to an idle pseudo-channel is lost behind a closed gate
@@ -104,21 +104,21 @@ under Ordering in the specification.
      - serious
      - The enable also covers an insertion on its way, the cycle after any
        command, and reset.
-     - four-state simulation, testbench run ``gate_idle``
+     - four-state simulation, testbench run ``pim``
    * - DR-13
      - The acknowledge is in the cfg_clk synchronizer when the core resets, and
        ``csr_ack`` pulses with read data 0.
      - serious
      - A copy of the core reset on cfg_clk clears the acknowledge synchronizer
        and holds ``csr_ack`` low, and the transfer runs again after the reset.
-     - testbench run ``csr_core_reset``
+     - testbench run ``registers``
    * - DR-14
      - An activate leaves at edge 101, the core resets at 103, and the first read
        after reset activates the same bank again.
      - serious
      - After reset every bank counts as open, ``PREA`` is issued, ready rises
        after ``T_RP``, and timing registers reset to 255.
-     - testbench run ``core_reset_traffic`` with a device model that keeps its
+     - testbench run ``resets`` with a device model that keeps its
        banks across the reset
    * - DR-15
      - A write outside the region is accepted, the region grows over its row, and
@@ -126,7 +126,7 @@ under Ordering in the specification.
      - serious
      - Region writes take effect when the block is empty, and timers load their
        parameter when they start.
-     - testbench run ``region_rewrite``
+     - testbench run ``pim``
    * - DR-16
      - A forwarded clock gated by the lane's own valid bit gives the first edge a
        cycle late.
@@ -180,36 +180,36 @@ under Ordering in the specification.
      - serious
      - A set takes its place at its fourth descriptor, and region requests
        accepted earlier precede the whole set.
-     - Murphi message model, testbench run ``pim_partial_set``
+     - Murphi message model, testbench run ``pim``
    * - R2-2
      - A row hit waiting for a descriptor keeps its bank open, so the window
        never starts. A capped hit blocks the precharge the same way.
      - serious
      - Capped hits and hits waiting for a set are left out of the row-hit OR, and
        the drain precharges regardless of hits.
-     - Murphi pipeline model, testbench run ``pim_drain_hits``
+     - Murphi pipeline model, testbench run ``pim``
    * - R2-3
      - A steady read stream starves an older write forever through ``T_RTW``.
      - serious
      - ``TURN_AGE`` blocks younger columns of the other direction once an older
        entry has waited that long.
-     - testbench run ``turn_age``
+     - testbench run ``arbitration``
    * - R2-4
      - Back-to-back windows postpone refresh past the device limit.
      - serious
      - A window is requested only when no refresh is owed, and its length counts
        against the limit of eight.
-     - testbench run ``pim_refresh_limit``
+     - testbench run ``pim_queue``
    * - R2-5
      - A column to a bank is granted in the cycle after its precharge grant.
      - serious
      - After every precharge grant the grant register blocks columns to that bank
        until the table and row-hit bits have updated.
-     - testbench run ``protocol_floors``, Murphi pipeline model
+     - testbench run ``random``, Murphi pipeline model
    * - R2-6
      - An asynchronous reset assertion between edges leaves a half-cleared lane
        register and sends a corrupt command to a stack that is not reset.
      - serious
      - Assertion is synchronized by three flops in ``sch_reset_sync``, and the
        minimum reset lengths include those cycles.
-     - testbench run ``reset_assert_phase``, four-state simulation
+     - testbench run ``resets``, four-state simulation
