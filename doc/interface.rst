@@ -400,7 +400,7 @@ cycles. The specification, section PIM window, derives that length.
 PIM windows
 -----------
 
-When set ``k`` is at the head of the four descriptor queues, its waits are met
+When set ``k`` is complete and at the head of the four descriptor queues, its waits are met
 (see Ordering), no pseudo-channel owes a refresh and ``PIM_CTRL.ENABLE`` is set,
 a window is requested in either of two cases: every queue of normal requests and
 the intake are empty (an idle window), or the set has been at the head with its
@@ -574,7 +574,7 @@ The reference model executes requests one at a time in acceptance order, with a
 descriptor set placed at the acceptance of its last descriptor. Each read column
 access returns the data of the latest write to its pseudo-channel, bank, row and
 column that comes before it in that order (a write of transaction ID ``t`` to
-column ``c`` writes the value ``(t, c)``; ``PWR`` of set ``k`` writes ``(k, c)`` to
+column ``c`` writes the value ``(t, c)``; ``PWR`` of set ``k``, numbered from 0 after a core reset, writes ``(k, c)`` to
 column ``c`` of its row in every bank of its channel). The scheduler reorders,
 but every read returns what the reference returns. It keeps these orders, and
 leaves all others free:
