@@ -413,8 +413,9 @@ lanes carry ``ACTAB`` of their descriptor's row on both pseudo-channels in the
 same cycle. After ``T_RCD`` each lane issues its descriptor's ``MAC`` or ``PWR``
 commands, one every ``T_CCD_L`` cycles, to consecutive columns from the start
 column, modulo 64. Lanes with fewer commands than the longest descriptor of the
-set leave NOPs. After the last column command and ``T_RTP`` (``T_WR`` for ``PWR``),
-every lane issues ``PREA`` in the same cycle. The window ends, and normal traffic
+set leave NOPs. Every lane issues ``PREA`` in the same cycle, once
+``T_RAS`` has passed since ``ACTAB`` and ``T_RTP`` since the last column command
+(the longer of ``T_WR`` and ``T_RTP`` if any lane issued ``PWR``). The window ends, and normal traffic
 resumes, ``T_RP`` cycles after that ``PREA``.
 
 Registers
@@ -608,11 +609,14 @@ taken, its bank is closed with ``T_RP``, ``T_RFC``, ``T_RRD`` and ``T_FAW`` met 
 that needs an ``ACT`` or ``PRE``), no refresh is owed or running there, and no PIM
 window is requested or open.
 
-``TURN_AGE`` counts the cycles in which the oldest waiting column entry of one
-direction has been a row hit with no ordering wait, but was not granted while a
-younger entry of the other direction was. Once the count reaches ``TURN_AGE``, no
-column command of the other direction is granted in that pseudo-channel until the
-waiting entry issues.
+Once ``HIT_CAP`` row hits to a bank have completed while an older miss to that
+bank waits, hits older than the miss included, no further hit to that bank issues
+before the miss, and the waiting hits no longer hold the bank open.
+
+When a column entry that is a row hit with no ordering wait has waited
+``TURN_AGE`` cycles, no column command of the other direction is granted in that
+pseudo-channel until a column command of the waiting direction issues or none
+waits. Writes are served first when both directions have waited that long.
 
 Resets
 ------
