@@ -103,10 +103,10 @@ module sch_csr_port (
   logic unused_request_bits;
   assign unused_request_bits = ^{csr_addr[1:0], csr_wdata[31:16]};
 
-  // A core reset that arrives during the acknowledge cycle masks it. The
-  // requester then still holds its transfer, which is taken again once the
-  // acknowledge level has fallen and completes after the core leaves reset.
-  assign csr_ack = ack_q && !core_rst;
+  // csr_ack leaves straight from its flop. An acknowledge is raised only while
+  // the core is out of reset, so none is seen from the edge after the core
+  // reset reaches this domain.
+  assign csr_ack = ack_q;
   assign csr_rdata = rdata_q;
 
   assign request = request_q;

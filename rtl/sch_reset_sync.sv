@@ -13,6 +13,9 @@ module sch_reset_sync (
     stage_q <= {stage_q[1:0], ~rst_n_in};
   end
 
-  assign rst = scan_mode ? ~rst_n_in : stage_q[2];
+  // In test mode the pin asserts the reset at once. An OR rather than a mux
+  // keeps the pin off every path while scan_mode is held at 0, because a
+  // synthesized mux can carry a consensus term from the pin.
+  assign rst = stage_q[2] | (scan_mode & ~rst_n_in);
 
 endmodule
