@@ -139,7 +139,21 @@ module sch_csr (
     end
   end
 
-  assign acknowledge = state_q == ACKNOWLEDGE;
+  // The acknowledge level crosses to cfg_clk, so it leaves from a flop of its
+  // own rather than from a decode of the state, which could glitch.
+  logic acknowledge_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      acknowledge_q <= 1'b0;
+    end else if (state_q == ACCESS && (do_read || do_write)) begin
+      acknowledge_q <= 1'b1;
+    end else if (state_q == ACKNOWLEDGE && !request_sync) begin
+      acknowledge_q <= 1'b0;
+    end
+  end
+
+  assign acknowledge = acknowledge_q;
 
   // Registers
   timing_t     timing_q;

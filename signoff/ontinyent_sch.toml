@@ -90,7 +90,7 @@ reason = "request level of the register handshake, taken into core_clk by a two-
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_csr.state_q"]
+from = ["u_csr.acknowledge_q"]
 reason = "acknowledge level of the register handshake, taken into cfg_clk by a two-flop synchronizer"
 
 [[crossing]]
