@@ -2,8 +2,8 @@
 #
 # The cell rails on M1 and M2 run east to west, as M8 does, so vertical M5 straps cross every rail and carry
 # it up. M8 straps cross the M5 straps through via stacks, and vertical M9 straps over them are the block's
-# supply pins. Over the macros the same M5 straps cross the macros' M4 supply stripes, and one M8 pair is
-# set to run across the middle of the macro row.
+# supply pins. Over the macros the core M5 straps and denser M5 stripes of each macro's own cross the macros'
+# M4 supply stripes, and one M8 pair is set to run across the middle of the macro row.
 source [file join [file dirname [info script]] settings.tcl]
 set results $::env(RESULTS_DIR)
 
@@ -49,7 +49,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $PDN_M8_M9_CUT_PITCH
 # Macros
 define_pdn_grid -name macros -macro -cells [list $PAYLOAD_MACRO $DESCRIPTOR_MACRO] -voltage_domains CORE \
     -halo [list $MACRO_ROWS_HALO_X $MACRO_ROWS_HALO_Y]
+# The core straps cross each SRAM only once or twice, which funnels its current through a few vias. Each
+# SRAM gets stripes of its own, which end short of its pin edge and join the M8 straps above it.
+add_pdn_stripe -grid macros -layer M5 -width $PDN_M5_WIDTH -spacing $PDN_M5_SPACING -pitch $PDN_MACRO_M5_PITCH \
+    -offset $PDN_MACRO_M5_OFFSET
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $PDN_M6_M7_CUT_PITCH
 
 pdngen
 foreach net {VDD VSS} {

@@ -61,13 +61,16 @@ set PDN_RAIL_WIDTH 0.018
 set PDN_M5_WIDTH 0.12
 set PDN_M5_SPACING 0.072
 set PDN_M5_PITCH 5.4
-set PDN_M8_WIDTH 0.96
+# The M5 to M8 via stacks leave M6 pads as tall as the M8 straps, and M6 allows 640 nm at most.
+set PDN_M8_WIDTH 0.544
 set PDN_M8_SPACING 0.96
 set PDN_M8_PITCH 12.96
 set PDN_M9_WIDTH 0.96
 set PDN_M9_SPACING 0.96
 set PDN_M9_PITCH 17.28
 set PDN_M6_M7_CUT_PITCH 0.078
+set PDN_MACRO_M5_PITCH 0.54
+set PDN_MACRO_M5_OFFSET 0.3
 set PDN_M8_M9_CUT_PITCH 0.114
 
 # Placement
@@ -82,3 +85,64 @@ set MIN_CLK_ROUTING_LAYER M4
 set SCAN_CHAINS 16
 set SCAN_FLOP_MAP {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set SCAN_STRIP_HEIGHT 2.16
+
+# Corners
+# Repair after the clock tree weighs setup and hold at SS and hold at FF. The register files have a typical view
+# only, which stands in every corner.
+set FAST_LIB_FILES {}
+set TYPICAL_LIB_FILES {}
+foreach vt {R L SL} {
+    lappend FAST_LIB_FILES $LIB_DIR/asap7sc7p5t_SEQ_${vt}VT_FF_nldm_220123.lib
+    lappend TYPICAL_LIB_FILES $LIB_DIR/asap7sc7p5t_SEQ_${vt}VT_TT_nldm_220123.lib
+    foreach group {AO INVBUF OA SIMPLE} {
+        lappend FAST_LIB_FILES {*}[glob $LIB_DIR/asap7sc7p5t_${group}_${vt}VT_FF_nldm_*.lib.gz]
+        lappend TYPICAL_LIB_FILES {*}[glob $LIB_DIR/asap7sc7p5t_${group}_${vt}VT_TT_nldm_*.lib.gz]
+    }
+}
+lappend FAST_LIB_FILES $LIB_DIR/fakeregfile_32x46.lib $LIB_DIR/fakeregfile_128x64.lib
+lappend TYPICAL_LIB_FILES $LIB_DIR/fakeregfile_32x46.lib $LIB_DIR/fakeregfile_128x64.lib
+set RCX_RULES $PLATFORM_DIR/rcx_patterns.rules
+
+# Port buffers
+set PORT_BUFFER BUFx2_ASAP7_75t_R
+
+# Clock tree
+# LVT buffers only, because RVT ones put the insertion delay near the 350 ps limit. Clock wires are estimated on
+# M5, where the tree is routed, and not with the platform's default clock resistance.
+set CTS_BUFFERS {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set CTS_ROOT_BUFFER BUFx24_ASAP7_75t_L
+set CTS_WIRE_LAYER M5
+set CTS_MAX_SLEW 60
+# No skew on purpose, so that timing repair leaves the tree as it was built
+set CTS_MAX_SKEW 0
+set MACRO_CLOCK_PINS {wclk rclk}
+# Shifts in um that put these SRAMs' pins on the track offset of the pairs that route clean
+set MACRO_TRACK_SHIFTS {
+    u_channel0.u_pim_seq.u_desc_sram.u_macro -0.012
+    u_channel1.u_pim_seq.u_desc_sram.u_macro 0.036
+}
+set MACRO_CLOCK_BUFFER BUFx12f_ASAP7_75t_L
+
+# Lane clocks
+# Each forwarded clock gets a chain of these after its gate, long enough to centre its lane's window at SS.
+set LANE_DELAY_CELL BUFx2_ASAP7_75t_L
+set LANE_DELAY_LIMIT 12
+
+# Repair after the tree
+set SETUP_MARGIN 10
+set HOLD_MARGIN 8
+
+# Margins in percent of each slew and load limit, on global routes and on the routed layout
+set ROUTE_LIMIT_MARGIN 10
+set ECO_LIMIT_MARGIN 5
+
+# Routing
+# Plain fill for each threshold voltage's implant. Decap cells are left out, because their metal can break
+# spacing to the wires that are already routed.
+set FILL_CELLS {}
+foreach vt {R L SL} { lappend FILL_CELLS FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
+set GDS_FILES [list $PLATFORM_DIR/gds/asap7sc7p5t_28_R_220121a.gds $PLATFORM_DIR/gds/asap7sc7p5t_28_L_220121a.gds \
+    $PLATFORM_DIR/gds/asap7sc7p5t_28_SL_220121a.gds]
+set LAYER_MAP_TECH $PLATFORM_DIR/KLayout/asap7.lyt
+# The register files have no layout in the kit, so the merge leaves them as empty cells.
+set GDS_ALLOW_EMPTY {fakeregfile_.*}

@@ -3,3 +3,8 @@ trial-synthesis,16,synthesis,99370,-0.089,-22.211,not run,not run,not run,14668.
 place-depth16,16,placement,106715,-0.066,-10.325,not measured,not run,not run,16631,first_placement.rst
 synthesis-depth12,12,synthesis,83067,-0.161,-27.891,not run,not run,not run,12538.6,trial_synthesis.rst
 place-depth12,12,placement,89493,-0.029,-4.554,-0.0065,not run,not run,14291,first_placement.rst
+route-first,12,detailed route,91251,not measured,not measured,not measured,0,639,14379,first_route.rst
+route-signoff,12,sign-off,91251,0.0199,0.0,0.0077,0,121,14379,whole_signoff.rst
+grid-stripes-1080,12,sign-off (grid ir drc timing),not measured,0.0191,0.0,0.0072,0,0,not measured,power_grid_drop.rst
+grid-stripes-720,12,detailed route,not measured,not measured,not measured,not measured,0,65,not measured,power_grid_drop.rst
+route-signoff-2,12,sign-off,91460,0.0076,0.0,0.0085,0,0,14518,whole_signoff.rst

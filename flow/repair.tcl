@@ -1,0 +1,45 @@
+# Timing repair behind the clock tree, at SS and FF
+source [file join [file dirname [info script]] settings.tcl]
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+read_db $results/4_2_lanes.odb
+define_corners slow fast
+foreach lib $SLOW_LIB_FILES { read_liberty -corner slow $lib }
+foreach lib $FAST_LIB_FILES { read_liberty -corner fast $lib }
+source $SET_RC_TCL
+set_wire_rc -clock -layer $CTS_WIRE_LAYER
+set_dont_use $DONT_USE_CELLS
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+
+# Constraints on the built tree
+# The port budgets count from the register nearest the mean clock arrival, which is chosen when the constraints
+# are read, so they are read once the wires are estimated. The loads that they set need a new estimate.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# Repair
+repair_design -case_ports
+repair_timing -setup -setup_margin $SETUP_MARGIN
+repair_timing -hold -hold_margin $HOLD_MARGIN
+global_connect
+
+# Legal placement
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Reports
+report_clock_latency -clock core_clk > $reports/4_3_clock.rpt
+report_clock_skew -clock core_clk >> $reports/4_3_clock.rpt
+report_checks -path_delay max -group_path_count 10 -fields {fanout slew cap} > $reports/4_3_repair_paths.rpt
+report_checks -path_delay min -group_path_count 10 -fields {fanout slew cap} >> $reports/4_3_repair_paths.rpt
+report_worst_slack -max > $reports/4_3_repair_slack.rpt
+report_worst_slack -min >> $reports/4_3_repair_slack.rpt
+report_tns >> $reports/4_3_repair_slack.rpt
+report_design_area >> $reports/4_3_repair_slack.rpt
+
+write_db $results/4_3_repair.odb
+write_def $results/4_3_repair.def
