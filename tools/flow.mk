@@ -106,3 +106,57 @@ $(EQUIV_DIR)/equivalent: $(PLACED_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/e
 	@cd $(EQUIV_REAL) && $(PIN) eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -30 eqcheck.log; false; }
 	@grep -o 'Verdict: [A-Z]*' $(EQUIV_REAL)/eqcheck.log
 	@touch $@
+
+# Clock tree, routing, ECO and the final layout
+CTS_DEF := $(FLOW_RESULTS)/4_1_cts.def
+LANES_DEF := $(FLOW_RESULTS)/4_2_lanes.def
+REPAIR_DEF := $(FLOW_RESULTS)/4_3_repair.def
+ROUTE_DEF := $(FLOW_RESULTS)/5_2_route.def
+ECO_DEF := $(FLOW_RESULTS)/6_1_eco.def
+FINAL_DEF := $(FLOW_DIR)/final.def
+FINAL_NETLIST := $(FLOW_DIR)/final.v
+FINAL_GDS := $(FLOW_DIR)/final.gds
+LAYOUT_PICTURE := doc/layout.png
+
+.PHONY: cts lanes repair route eco final gds picture
+
+cts: $(CTS_DEF)
+$(CTS_DEF): $(PLACED_DEF) constraints/func.sdc flow/settings.tcl flow/cts.tcl
+	$(call if_changed,,$(LAYOUT_ENV) $(LAYPNR) flow/cts.tcl > $(FLOW_LOGS)/4_1_cts.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/4_1_cts.log; false; })
+
+lanes: $(LANES_DEF)
+$(LANES_DEF): $(CTS_DEF) constraints/func.sdc flow/settings.tcl flow/lanes.tcl
+	$(call if_changed,,$(LAYOUT_ENV) $(LAYPNR) flow/lanes.tcl > $(FLOW_LOGS)/4_2_lanes.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/4_2_lanes.log; false; })
+
+repair: $(REPAIR_DEF)
+$(REPAIR_DEF): $(LANES_DEF) constraints/func.sdc flow/settings.tcl flow/repair.tcl
+	$(call if_changed,,$(LAYOUT_ENV) $(LAYPNR) flow/repair.tcl > $(FLOW_LOGS)/4_3_repair.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/4_3_repair.log; false; })
+
+route: $(ROUTE_DEF)
+$(ROUTE_DEF): $(REPAIR_DEF) constraints/func.sdc flow/settings.tcl flow/route.tcl
+	$(call if_changed,,$(LAYOUT_ENV) $(LAYPNR) flow/route.tcl > $(FLOW_LOGS)/5_route.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/5_route.log; false; })
+
+eco: $(ECO_DEF)
+$(ECO_DEF): $(ROUTE_DEF) constraints/func.sdc flow/settings.tcl flow/eco.tcl
+	$(call if_changed,,$(LAYOUT_ENV) $(LAYPNR) flow/eco.tcl > $(FLOW_LOGS)/6_1_eco.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/6_1_eco.log; false; })
+
+final: $(FINAL_DEF)
+$(FINAL_NETLIST): $(FINAL_DEF)
+	@test -f $@ && touch $@
+$(FINAL_DEF): $(ECO_DEF) constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/finish.tcl
+	$(call if_changed,,$(LAYOUT_ENV) FINAL_DIR=$(FLOW_DIR) $(LAYPNR) flow/finish.tcl > $(FLOW_LOGS)/6_2_finish.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/6_2_finish.log; false; })
+
+# The GDS merge and the picture use open tools, so they run outside the pinned layout jobs.
+gds: $(FINAL_GDS)
+$(FINAL_GDS): $(FINAL_DEF) flow/settings.tcl flow/merge_gds.py
+	$(call if_changed,,FLOW_HOME=$(FLOW_HOME) $(PIN) python3 flow/merge_gds.py --def $(FINAL_DEF) \
+	    --settings flow/settings.tcl --out $@ > $(FLOW_LOGS)/6_3_gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_3_gds.log; false; })
+
+picture: $(FINAL_GDS)
+	QT_QPA_PLATFORM=offscreen $(PIN) python3 flow/picture.py $(FINAL_GDS) $(LAYOUT_PICTURE)
