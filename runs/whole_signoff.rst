@@ -93,7 +93,7 @@ Failing items
 Second whole run
 ----------------
 
-The second whole run (``--record``, 44 minutes) judged the layout built from the next
+The second whole run (``--record``, 45 minutes) judged the layout built from the next
 RTL, with the port buffers kept, the lane buffers taken out and the grid of the record
 of the power grid drop (M8 straps of 0.544 um and M5 stripes of each SRAM's own).
 
@@ -111,7 +111,7 @@ of the power grid drop (M8 straps of 0.544 um and M5 stripes of each SRAM's own)
      - +7.6 ps
    * - Hold slack at SS / FF
      - +21.3 / +7.7 ps
-     - +21.1 / +8.5 ps
+     - +21.1 / +8.1 ps
    * - Static drop, VDD / VSS
      - 8.06% / 6.76%
      - 3.90% / 4.01%
