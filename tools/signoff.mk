@@ -47,9 +47,9 @@ views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(foreach corner,$(VIEW_C
     $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
 
 # The whole sign-off, one run at a time. The own checks run even when the command fails, and either failure
-# fails the target.
+# fails the target. The command's line holds no recursive make, so that make -n only prints it.
 signoff: $(FINAL_GDS) $(FINAL_NETLIST)
-	@status=0; \
-	$(PIN) signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
+	@rm -f $(SIGNOFF_OUT).failed
+	$(PIN) signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || touch $(SIGNOFF_OUT).failed
+	$(MAKE) --no-print-directory own-checks
+	@! test -f $(SIGNOFF_OUT).failed || { echo "the sign-off command failed, see $(SIGNOFF_OUT)"; false; }
