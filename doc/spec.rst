@@ -41,7 +41,7 @@ Every unit is one module in one file.
      - Contents
    * - ``sch_intake``
      - 1
-     - port register at the north pins, skid buffer, decode, distribution
+     - port register at the north pins, decode, distribution
        register per channel, queue and descriptor credits, set counter
    * - ``sch_queue``
      - 8
@@ -100,11 +100,12 @@ Pipeline
 
 The request port leaves under 400 ps inside the block, so its inputs go straight
 into flops at the north pins and ``noc_req_ready`` comes straight from a flop.
-The skid buffer behind the port register takes the one request that can arrive
-after ready falls. Ready is high only while every queue and descriptor queue has
-a credit for each request that can be between the pins and the queue (port
-register, skid buffer and distribution register), so an accepted request never
-waits in the intake.
+Ready is high only while every queue and descriptor queue has a credit for each
+of three requests: the one in the port register, the one taken at the edge where
+ready falls, and the one behind it in the distribution register. Because ready
+falls early enough, the request that arrives while it falls always has a queue
+to go to, so the plan's skid buffer would never hold anything and was left out.
+An accepted request never waits in the intake.
 
 The acceptance cycle is the cycle at whose closing edge ``noc_req_valid`` and
 ``noc_req_ready`` are both high. We number that cycle's opening edge 0.
