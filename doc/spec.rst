@@ -549,11 +549,10 @@ Outline
 
 The die is a rectangle of 1.5 to 1 with the long side south, sized at 54%
 starting utilization (cell area plus macro area over core area). The ratio
-applies to the die, and the core is derived from it with a margin of 2.16 um
-(eight rows) on every side for the pins and their buffers.
-
-The cell area is estimated at 7,000 um2 until the trial synthesis gives the real
-figure, which then replaces it in the sums below.
+applies to the die, and the core is derived from it with a margin of 1.08 um on
+every side. The floorplan script redoes this sum from the synthesized netlist on
+every run. The figures below are those of the trial synthesis at QUEUE_DEPTH 12
+(``runs/trial_synthesis.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -562,16 +561,20 @@ figure, which then replaces it in the sums below.
      - Value
    * - macros, 8 x 102.14 + 4 x 280.90 um2
      - 1,941 um2
-   * - cells (estimate)
-     - 7,000 um2
-   * - core area needed, 8,941 / 0.54
-     - 16,557 um2
-   * - core, 2,935 sites x 386 rows
-     - 158.49 x 104.22 um (16,518 um2)
+   * - cells, synthesized
+     - 10,779 um2
+   * - core area needed, 12,720 / 0.54
+     - 23,555 um2
+   * - core
+     - 188.19 x 124.74 um (23,475 um2)
    * - die
-     - 162.81 x 108.54 um (ratio 1.500)
+     - 190.35 x 126.90 um (ratio 1.500)
    * - starting utilization
-     - 54.1%
+     - 54.2%
+
+The plan estimated 7,000 um2 of cells for about 50,000 cells. The design
+synthesizes to 83,000 cells at the smallest queue depth, with 13,235 flops, so
+the outline is about 40% larger than planned.
 
 Placement
 ~~~~~~~~~
