@@ -69,6 +69,7 @@ set_output_delay {*}$cfg_reference -min 0 $csr_outputs
 # South edge, PHY lanes
 # Every lane bit must switch within 45 ps of its forwarded-clock edge at the pins. The data and the clock
 # leave on the same core_clk edge, so setup is checked on that edge (multicycle 0) and hold with it (-1).
+# The testbench asserts that every lane bit changes only at a rising edge of its own forwarded clock.
 foreach lane {0 1 2 3} {
     set lane_outputs [get_ports lane${lane}_cmd[*]]
     set_output_delay -clock fwd_clk$lane -max -45 $lane_outputs

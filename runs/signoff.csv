@@ -4,7 +4,7 @@ ontinyent_sch,bench_idle_activate_cycles,4
 ontinyent_sch,cell_area_um2,12435.1
 ontinyent_sch,core_area_um2,23474.8
 ontinyent_sch,die_area_um2,24155.4
-ontinyent_sch,excepted_endpoints,13590
+ontinyent_sch,excepted_endpoints,13592
 ontinyent_sch,exceptions,18
 ontinyent_sch,hold_slack_ns,0.008068
 ontinyent_sch,max_delays_ns,1.1
