@@ -4,9 +4,7 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
 read_db $results/5_2_route.odb
-define_corners slow fast
-foreach lib $SLOW_LIB_FILES { read_liberty -corner slow $lib }
-foreach lib $FAST_LIB_FILES { read_liberty -corner fast $lib }
+read_repair_corners
 source $SET_RC_TCL
 set_dont_use $DONT_USE_CELLS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER

@@ -5,9 +5,7 @@ set reports $::env(REPORTS_DIR)
 set final $::env(FINAL_DIR)
 
 read_db $results/6_1_eco.odb
-define_corners slow fast
-foreach lib $SLOW_LIB_FILES { read_liberty -corner slow $lib }
-foreach lib $FAST_LIB_FILES { read_liberty -corner fast $lib }
+read_repair_corners
 source $SET_RC_TCL
 
 # Layout and netlist

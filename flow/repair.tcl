@@ -4,9 +4,7 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
 read_db $results/4_2_lanes.odb
-define_corners slow fast
-foreach lib $SLOW_LIB_FILES { read_liberty -corner slow $lib }
-foreach lib $FAST_LIB_FILES { read_liberty -corner fast $lib }
+read_repair_corners
 source $SET_RC_TCL
 set_wire_rc -clock -layer $CTS_WIRE_LAYER
 set_dont_use $DONT_USE_CELLS

@@ -103,6 +103,13 @@ lappend FAST_LIB_FILES $LIB_DIR/fakeregfile_32x46.lib $LIB_DIR/fakeregfile_128x6
 lappend TYPICAL_LIB_FILES $LIB_DIR/fakeregfile_32x46.lib $LIB_DIR/fakeregfile_128x64.lib
 set RCX_RULES $PLATFORM_DIR/rcx_patterns.rules
 
+# Every stage after the clock tree times SS and FF together
+proc read_repair_corners {} {
+    define_corners slow fast
+    foreach lib $::SLOW_LIB_FILES { read_liberty -corner slow $lib }
+    foreach lib $::FAST_LIB_FILES { read_liberty -corner fast $lib }
+}
+
 # Port buffers
 set PORT_BUFFER BUFx2_ASAP7_75t_R
 
