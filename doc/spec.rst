@@ -706,38 +706,55 @@ Signals route on M1 to M7, and M8 and M9 carry power. The cell rails on M1 and M
 run east to west, as M8 does, so a via stack from M8 could reach only the rails
 directly under it. Vertical M5 straps therefore cross every rail, M8 straps
 cross the M5 straps with via stacks, and vertical M9 straps over them are the
-block's supply pins. Over the macros the same M5 straps cross their M4 supply
-stripes.
+block's supply pins. Each SRAM also gets M5 stripes of its own, which cross its
+M4 supply stripes and join the M8 straps above it. They end short of the pin
+edge, where the router needs M4 and M5.
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
      - Direction
+     - Width
      - Pitch of a VDD and VSS pair
    * - M1, M2 rails
      - east to west
+     - 18 nm
      - every row (0.54 um per pair)
    * - M5 straps
      - north to south
-     - 10.8 um
+     - 0.12 um
+     - 5.4 um
+   * - M5 stripes over each SRAM
+     - north to south
+     - 0.12 um
+     - 0.54 um
    * - M8 straps
      - east to west
-     - 10.8 um
+     - 0.544 um
+     - 12.96 um, one pair across the middle of the payload SRAMs
    * - M9 straps, supply pins
      - north to south
-     - 21.6 um
+     - 0.96 um
+     - 5.76 um
 
-The static drop must stay at or under 2.5% of the supply on each rail, with
-1.8 mW for each 128x64 SRAM and 0.7 mW for each 32x46 SRAM (12.8 mW in all). No
-activity figure exists before the workload run, so we size the grid for 50 mW of
-logic, about 90 mA in all at 0.7 V, and the budget per rail is 17.5 mV. On the
-rails (M1 and M2 in parallel, about 28 ohm/um) fed from both sides every 10.8 um,
-the drop is about 0.6 mV. On a 0.144 um M5 strap (about 3.2 ohm/um) that feeds a
-10.8 um strip and is fed every 10.8 um by M8, it is about 2.7 mV. That leaves
-about 14 mV for M8, M9 and the via stacks, which the early drop analysis at
-placement checks. These figures are estimates until the workload run gives the
-activity.
+The M8 straps are 0.544 um wide because the M5 to M8 via stacks leave M6 pads as
+tall as the strap, and M6 allows at most 640 nm.
+
+The static drop must stay at or under 2.5% of the supply (17.5 mV at 0.7 V) on
+each rail, with 1.8 mW for each 128x64 SRAM and 0.7 mW for each 32x46 SRAM. Note
+that the sign-off analysis adds these figures to the power that each SRAM's
+Liberty view gives. The views charge 1.345 pJ for every edge on each of the two
+clock pins, so a payload SRAM clocked at 900 MHz counts 4.84 mW from its view and
+about 5.7 mW in all, or 8.1 mA. The logic draws about 20 mW, spread over the
+core, and reads 1 to 2 mV of drop.
+
+The SRAMs therefore set the grid. The SRAM current leaves through the M8
+straps that cross it, at about 0.74 ohm/um, towards the nearest M9 pins. With
+M9 pairs every 17.28 um a payload SRAM's centre could lie 8 um from the nearest
+pin, and the worst SRAM read 27 mV. At 5.76 um no SRAM centre is more than
+2.9 um from a pin. A drop analysis of the grid alone, with only the SRAMs'
+current, read 10.7 mV (1.5%) at this pitch (``runs/power_grid_drop.rst``).
 
 Cell mix
 --------

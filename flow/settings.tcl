@@ -67,7 +67,9 @@ set PDN_M8_SPACING 0.96
 set PDN_M8_PITCH 12.96
 set PDN_M9_WIDTH 0.96
 set PDN_M9_SPACING 0.96
-set PDN_M9_PITCH 17.28
+# The supply pins are the M9 straps. At a 17.28 um pitch a payload SRAM could lie 8 um from the nearest pin,
+# and its current crossed that distance on the 0.544 um M8 straps; at 5.76 um no SRAM is more than 2.9 um away.
+set PDN_M9_PITCH 5.76
 set PDN_M6_M7_CUT_PITCH 0.078
 set PDN_MACRO_M5_PITCH 0.54
 set PDN_MACRO_M5_OFFSET 0.3

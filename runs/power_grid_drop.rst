@@ -66,11 +66,52 @@ but the worst node is still the centre of a payload SRAM:
 
     fail drop/VDD: 3.8961 % (at most 2.5), 27.3 mV at u_channel1.g_pchan[0].u_pchan.u_queue.u_payload.u_macro (71.404, 117.552)
 
+M9 pitch
+--------
+
+The kept grid still missed the limit. To find where the drop arises, the grid was
+rebuilt on the floorplan database and analysed with only the twelve SRAMs' power as
+the third run counted it (5.67 mW per payload SRAM, 6.77 mW per descriptor SRAM), in a
+scratch script that set the same layer resistances and fed each rail over its M9 pins
+as the sign-off analysis does. It read 27.2 mV and 28.0 mV, the same as the whole run,
+so the logic adds nothing to the worst point.
+
+The drop follows the distance from each payload SRAM to the nearest M9 pin, not the
+SRAM's own stripes. The channel 3 SRAM under an M9 pair read 11.0 mV, and the channel 1
+SRAM 8 um from the nearest pair read 27.2 mV. Its current leaves through the 0.544 um
+M8 straps across it, at about 0.74 ohm/um. Denser M9 pins shorten that path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M9 pair pitch
+     - VDD drop, SRAMs only
+     - VSS drop, SRAMs only
+   * - 17.28 um (third run)
+     - 27.2 mV
+     - 28.0 mV
+   * - 8.64 um
+     - 14.6 mV
+     - 14.9 mV
+   * - 5.76 um (kept)
+     - 10.6 mV
+     - 10.7 mV
+
+A try with a second set of M8 straps over each SRAM, in its macro grid, left the
+descriptor SRAM of channel 1 unjoined to the grid and was not pursued.
+
+The layout rebuilt with the 5.76 um pitch passed the sign-off drop check
+(``signoff run --only ir``):
+
+::
+
+    note: static, with ideal supplies: VDD over its 33 pin shapes on M9; VSS over its 32 pin shapes on M9
+    VDD: Worstcase IR drop: 1.06e-02 V, Percentage drop  : 1.51 %
+    VSS: Worstcase IR drop: 1.07e-02 V, Percentage drop  : 1.53 %
+
 Not checked
 -----------
 
-The drop still misses the limit. The cells around the SRAMs are at 5 to 12 mV, so what
-is left is the path from the SRAM's single feed point into its M4 stripes. Whether the
-analysis should count the register files' Liberty power on top of the specification's
-0.7 and 1.8 mW is a question for the sign-off configuration. No M8 strap through each
-SRAM's centre was tried.
+Whether the analysis should count the register files' Liberty power on top of the
+specification's 0.7 and 1.8 mW was left as it is: the grid now meets the limit with
+both counted.
