@@ -158,5 +158,5 @@ $(FINAL_GDS): $(FINAL_DEF) flow/settings.tcl flow/merge_gds.py
 	$(call if_changed,,FLOW_HOME=$(FLOW_HOME) $(PIN) python3 flow/merge_gds.py --def $(FINAL_DEF) \
 	    --settings flow/settings.tcl --out $@ > $(FLOW_LOGS)/6_3_gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_3_gds.log; false; })
 
-picture: $(FINAL_GDS)
-	QT_QPA_PLATFORM=offscreen $(PIN) python3 flow/picture.py $(FINAL_GDS) $(LAYOUT_PICTURE)
+picture: $(FINAL_GDS) $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) $(PIN) python3 flow/picture.py $(FINAL_GDS) $(LAYOUT_PICTURE) --def $(FINAL_DEF)
