@@ -159,10 +159,10 @@ Pins and power
    * - west
      - register port, ``cfg_clk``, ``cfg_rst_n`` and scan
 
-The die is 162.81 x 108.54 um in the current estimate. The outline is fixed from
-the trial synthesis and will change with it. The block routes signals on M1 to
-M7. The supply pins are vertical VDD and VSS straps on M9, a pair every 21.6 um,
-and the chip grid must connect to every strap. The block's static drop is held to
+The die is 190.35 x 126.90 um, sized from the trial synthesis at a queue depth of
+12. The block routes signals on M1 to M7. The supply pins are vertical VDD and VSS
+straps on M9, 0.96 um wide with a pair every 5.76 um, and the chip grid must
+connect to every strap. The block's static drop is held to
 2.5% of the supply on each rail, measured from its M9 pins. The chip grid's own
 drop up to those pins adds to that and must be budgeted at chip level.
 
