@@ -836,3 +836,12 @@ least two. The bar of 7,800 is 97.5% of eight per cycle.
 idle bank in the run, from the opening edge of its acceptance cycle to the edge
 at which its activate is at the lane pins. That is the number of edges from the
 transfer edge plus one.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit c86fc45, the last change to ``rtl/``, after the
+third whole sign-off run and the coverage run on it. A later change to the RTL
+needs a reason from a sign-off report, a review finding or a failing test, and
+its commit names that reason. From the freeze on, CI also runs the coverage
+check.

@@ -7,9 +7,9 @@ CI_CORES ?= 8
 
 test: test-bench model-test ci-flow ci-equiv test-early test-floorplan
 
-# Lock, design rules, every bench run on the RTL, and mutants
+# Lock, design rules, every bench run on the RTL, mutants, and coverage since the RTL freeze
 test-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
 # Constraints and taps on the placed layout
 test-early: ci-flow
