@@ -625,6 +625,8 @@ Resets
 assertion and on release, with three flip-flops. The internal reset of a domain is
 asserted at the third rising edge of its clock at which the pin is seen low, so its
 registers take their reset values at the fourth. It is released in the same way.
+In ``scan_mode`` a low pin asserts its domain's reset at once, without the
+synchronizer, while release still takes the three flip-flops.
 
 While the core is in reset, ``noc_req_ready`` is low, every lane bit and
 ``fwd_clkN`` are low, and ``dp_col_valid`` is zero. Every request accepted before
@@ -641,7 +643,10 @@ reset ends and ``noc_req_ready`` rises ``T_RP`` cycles after that ``PREA``, at
 the latest four cycles later.
 
 While cfg_rst_n is active, ``csr_ack`` is low and the port takes no transfer. A
-transfer under way is dropped. The core domain is not affected.
+transfer under way is dropped without an acknowledge, although a write may still
+take effect with its own data. The requester may drop or change its fields from the
+third rising edge of cfg_clk at which ``cfg_rst_n`` is seen low. The core domain is
+not affected.
 
 .. list-table::
    :header-rows: 1

@@ -437,7 +437,8 @@ every other register uses a synchronous reset, because no ASAP7 scan flop has an
 asynchronous one. Assertion is synchronized too, because an asynchronous clear
 that reached the lane registers or a clock-gate enable between edges could send a
 half-cleared command to an HBM stack that is not being reset. In ``scan_mode``
-the synchronizers are bypassed.
+a low pin asserts the reset at once, past the synchronizer, so that the tester
+controls the reset directly. Release still takes the three flops.
 
 The core reset also reaches the cfg_clk domain through a second
 ``sch_reset_sync`` on cfg_clk. That copy clears the acknowledge synchronizer and
