@@ -11,3 +11,4 @@ route-signoff-2,12,sign-off,91460,0.0076,0.0,0.0081,0,0,14376,whole_signoff.rst
 route-signoff-3,12,sign-off,91426,0.0248,0.0,0.0071,0,0,14376,whole_signoff_3.rst
 route-signoff-4,12,sign-off,91426,0.0248,0.0,0.0071,0,0,14376,whole_signoff_4.rst
 release-signoff,12,sign-off,91426,0.0248,0.0,0.0071,0,0,14376,release_signoff.rst
+descriptor-offset-try,12,detailed route,not measured,0.0034,0.0,0.0019,0,0,not measured,descriptor_offset_try.rst
