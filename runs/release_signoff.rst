@@ -34,6 +34,6 @@ Not checked
 -----------
 
 The DRC deck runs on 52 of the die's 260 windows in each run. Further draws of
-the same layout with ``--seed 2`` and ``--seed 3`` (``signoff run --only drc``)
-also passed, but we did not count how far the three draws overlap, so some
+the same layout with ``--seed`` 2, 3, 4 and 5 (``signoff run --only drc``)
+also passed, but we did not count how far the five draws overlap, so some
 windows may still be unchecked.
