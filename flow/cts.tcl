@@ -3,13 +3,9 @@ source [file join [file dirname [info script]] settings.tcl]
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
-read_db $results/3_2_place.odb
-read_repair_corners
+open_stage $results/3_2_place.odb
 read_sdc $::env(SDC_FILE)
-source $SET_RC_TCL
 set_wire_rc -clock -layer $CTS_WIRE_LAYER
-set_dont_use $DONT_USE_CELLS
-set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set block [ord::get_db_block]
 
 # Register file pin access

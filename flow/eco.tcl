@@ -3,11 +3,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
-read_db $results/5_2_route.odb
-read_repair_corners
-source $SET_RC_TCL
-set_dont_use $DONT_USE_CELLS
-set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+open_stage $results/5_2_route.odb
 set block [ord::get_db_block]
 
 proc report_state {title file} {
@@ -18,13 +14,6 @@ proc report_state {title file} {
     puts $out "tns [format %.2f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
     puts $out "slew [sta::max_slew_violation_count] cap [sta::max_capacitance_violation_count] fanout [sta::max_fanout_violation_count]"
     close $out
-}
-
-# Extracted wires reach the timer through a SPEF file.
-proc read_extraction {file} {
-    extract_parasitics -ext_model_file $::RCX_RULES
-    write_spef $file
-    read_spef $file
 }
 
 # Timing on extracted wires

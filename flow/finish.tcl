@@ -16,9 +16,7 @@ write_verilog -remove_cells [concat $TAP_CELL_NAME $FILL_CELLS] $final/final.v
 
 # Parasitics
 # The kit has one set of extraction rules, so every corner gets the same parasitics under its own name.
-extract_parasitics -ext_model_file $RCX_RULES
-write_spef $final/final_SS.spef
-read_spef $final/final_SS.spef
+read_extraction $final/final_SS.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 read_spef $final/final_SS.spef

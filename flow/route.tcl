@@ -3,12 +3,8 @@ source [file join [file dirname [info script]] settings.tcl]
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
-read_db $results/4_3_repair.odb
-read_repair_corners
-source $SET_RC_TCL
+open_stage $results/4_3_repair.odb
 set_wire_rc -clock -layer $CTS_WIRE_LAYER
-set_dont_use $DONT_USE_CELLS
-set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
 # Global route
 # Overflow stops the stage, since a detailed route would not close. The constraints are read on the routed

@@ -112,6 +112,23 @@ proc read_repair_corners {} {
     foreach lib $::FAST_LIB_FILES { read_liberty -corner fast $lib }
 }
 
+# Start of each repairing stage: its database, both corners, the kit's wire RC, the cells and the layers
+proc open_stage {database} {
+    read_db $database
+    read_repair_corners
+    source $::SET_RC_TCL
+    set_dont_use $::DONT_USE_CELLS
+    set_routing_layers -signal $::MIN_ROUTING_LAYER-$::MAX_ROUTING_LAYER \
+        -clock $::MIN_CLK_ROUTING_LAYER-$::MAX_ROUTING_LAYER
+}
+
+# Extracted wires reach the timer through a SPEF file.
+proc read_extraction {file} {
+    extract_parasitics -ext_model_file $::RCX_RULES
+    write_spef $file
+    read_spef $file
+}
+
 # Port buffers
 set PORT_BUFFER BUFx2_ASAP7_75t_R
 
