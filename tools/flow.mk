@@ -45,6 +45,11 @@ endef
 
 .PHONY: synth floorplan pdn scan-swap global-place place ci-flow ci-equiv
 
+# A layout stage runs flow/$(1).tcl into the log $(2), with $(3) added to its environment, and shows the
+# log's end when it fails.
+layout_stage = $(call if_changed,,$(LAYOUT_ENV) $(3) $(LAYPNR) flow/$(1).tcl > $(FLOW_LOGS)/$(2).log 2>&1 \
+    || { tail -20 $(FLOW_LOGS)/$(2).log; false; })
+
 # Synthesis
 synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl
@@ -56,30 +61,25 @@ $(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl
 floorplan: $(FLOORPLAN_DEF)
 $(FLOORPLAN_DEF): $(SYNTH_NETLIST) constraints/func.sdc flow/settings.tcl flow/floorplan.tcl flow/macros.tcl \
     flow/pins.tcl
-	$(call if_changed,,$(LAYOUT_ENV) $(LAYPNR) flow/floorplan.tcl > $(FLOW_LOGS)/2_1_floorplan.log 2>&1 \
-	    || { tail -20 $(FLOW_LOGS)/2_1_floorplan.log; false; })
+	$(call layout_stage,floorplan,2_1_floorplan)
 
 pdn: $(PDN_DEF)
 $(PDN_DEF): $(FLOORPLAN_DEF) flow/settings.tcl flow/pdn.tcl
-	$(call if_changed,,$(LAYOUT_ENV) $(LAYPNR) flow/pdn.tcl > $(FLOW_LOGS)/2_2_pdn.log 2>&1 \
-	    || { tail -20 $(FLOW_LOGS)/2_2_pdn.log; false; })
+	$(call layout_stage,pdn,2_2_pdn)
 
 scan-swap: $(SCAN_DEF)
 $(SCAN_DEF): $(PDN_DEF) flow/settings.tcl flow/scan_swap.tcl
-	$(call if_changed,,$(LAYOUT_ENV) $(LAYPNR) flow/scan_swap.tcl > $(FLOW_LOGS)/2_3_scan.log 2>&1 \
-	    || { tail -20 $(FLOW_LOGS)/2_3_scan.log; false; })
+	$(call layout_stage,scan_swap,2_3_scan)
 
 global-place: $(GLOBAL_DEF)
 $(GLOBAL_DEF): $(SCAN_DEF) constraints/func.sdc flow/settings.tcl flow/global_place.tcl flow/scan_stitch.tcl
-	$(call if_changed,,$(LAYOUT_ENV) $(LAYPNR) flow/global_place.tcl > $(FLOW_LOGS)/3_1_global.log 2>&1 \
-	    || { tail -20 $(FLOW_LOGS)/3_1_global.log; false; })
+	$(call layout_stage,global_place,3_1_global)
 
 place: $(PLACED_DEF)
 $(PLACED_NETLIST): $(PLACED_DEF)
 	@test -f $@ && touch $@
 $(PLACED_DEF): $(GLOBAL_DEF) constraints/func.sdc flow/settings.tcl flow/place.tcl
-	$(call if_changed,,$(LAYOUT_ENV) $(LAYPNR) flow/place.tcl > $(FLOW_LOGS)/3_2_place.log 2>&1 \
-	    || { tail -20 $(FLOW_LOGS)/3_2_place.log; false; })
+	$(call layout_stage,place,3_2_place)
 
 # The CI flow ends with placement. The stage scripts stop at an untimed endpoint or a supply shape that is
 # not joined, the floorplan check at an illegal macro, and this rule at a constraint that matches nothing.
@@ -122,35 +122,29 @@ LAYOUT_PICTURE := doc/layout.png
 
 cts: $(CTS_DEF)
 $(CTS_DEF): $(PLACED_DEF) constraints/func.sdc flow/settings.tcl flow/cts.tcl
-	$(call if_changed,,$(LAYOUT_ENV) $(LAYPNR) flow/cts.tcl > $(FLOW_LOGS)/4_1_cts.log 2>&1 \
-	    || { tail -20 $(FLOW_LOGS)/4_1_cts.log; false; })
+	$(call layout_stage,cts,4_1_cts)
 
 lanes: $(LANES_DEF)
 $(LANES_DEF): $(CTS_DEF) constraints/func.sdc flow/settings.tcl flow/lanes.tcl
-	$(call if_changed,,$(LAYOUT_ENV) $(LAYPNR) flow/lanes.tcl > $(FLOW_LOGS)/4_2_lanes.log 2>&1 \
-	    || { tail -20 $(FLOW_LOGS)/4_2_lanes.log; false; })
+	$(call layout_stage,lanes,4_2_lanes)
 
 repair: $(REPAIR_DEF)
 $(REPAIR_DEF): $(LANES_DEF) constraints/func.sdc flow/settings.tcl flow/repair.tcl
-	$(call if_changed,,$(LAYOUT_ENV) $(LAYPNR) flow/repair.tcl > $(FLOW_LOGS)/4_3_repair.log 2>&1 \
-	    || { tail -20 $(FLOW_LOGS)/4_3_repair.log; false; })
+	$(call layout_stage,repair,4_3_repair)
 
 route: $(ROUTE_DEF)
 $(ROUTE_DEF): $(REPAIR_DEF) constraints/func.sdc flow/settings.tcl flow/route.tcl
-	$(call if_changed,,$(LAYOUT_ENV) $(LAYPNR) flow/route.tcl > $(FLOW_LOGS)/5_route.log 2>&1 \
-	    || { tail -20 $(FLOW_LOGS)/5_route.log; false; })
+	$(call layout_stage,route,5_route)
 
 eco: $(ECO_DEF)
 $(ECO_DEF): $(ROUTE_DEF) constraints/func.sdc flow/settings.tcl flow/eco.tcl
-	$(call if_changed,,$(LAYOUT_ENV) $(LAYPNR) flow/eco.tcl > $(FLOW_LOGS)/6_1_eco.log 2>&1 \
-	    || { tail -20 $(FLOW_LOGS)/6_1_eco.log; false; })
+	$(call layout_stage,eco,6_1_eco)
 
 final: $(FINAL_DEF)
 $(FINAL_NETLIST): $(FINAL_DEF)
 	@test -f $@ && touch $@
 $(FINAL_DEF): $(ECO_DEF) constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/finish.tcl
-	$(call if_changed,,$(LAYOUT_ENV) FINAL_DIR=$(FLOW_DIR) $(LAYPNR) flow/finish.tcl > $(FLOW_LOGS)/6_2_finish.log 2>&1 \
-	    || { tail -20 $(FLOW_LOGS)/6_2_finish.log; false; })
+	$(call layout_stage,finish,6_2_finish,FINAL_DIR=$(FLOW_DIR))
 
 # The GDS merge and the picture use open tools, so they run outside the pinned layout jobs.
 gds: $(FINAL_GDS)
