@@ -551,9 +551,11 @@ Outline
 The die is a rectangle of 1.5 to 1 with the long side south, sized at 54%
 starting utilization (cell area plus macro area over core area). The ratio
 applies to the die, and the core is derived from it with a margin of 1.08 um on
-every side. The floorplan script redoes this sum from the synthesized netlist on
-every run. The figures below are those of the trial synthesis at QUEUE_DEPTH 12
-(``runs/trial_synthesis.rst``).
+every side. The figures below are those of the trial synthesis at QUEUE_DEPTH 12
+(``runs/trial_synthesis.rst``). The outline was frozen with the RTL, so the
+floorplan settings now give the die and the core as fixed figures, and no later
+netlist change moves them. The floorplan check holds the layout to those
+figures, and the sign-off limits hold the die area to 24,150 to 24,160 um2.
 
 .. list-table::
    :header-rows: 1
@@ -600,7 +602,13 @@ north edge. Their pins are on one long edge only, so they stand in facing pairs
 channel face each other, and the descriptor macros of channels 0 and 1, and of
 channels 2 and 3, face each other across the column boundary. The floorplan
 script names each macro's orientation and keeps a 1.08 um halo on the other
-sides. The row is 33.6 um deep and about 115 um wide, which leaves the intake its
+sides. The router reaches a descriptor macro's M4 pins without breaking spacing
+to the macro's own M4 supply stripes only where the M3 and M5 tracks cross its
+pin column at certain offsets, seen on the pairs that routed clean. The floorplan
+script reads the track grid and the macro's pins and moves each descriptor
+macro by the least step that meets both offsets and keeps it on the site grid
+(108 nm west for channels 0 and 1 in the frozen outline). No later stage moves
+a macro. The row is 33.6 um deep and about 115 um wide, which leaves the intake its
 place at the centre.
 
 The intake sits at the centre of the north edge between channels 1 and 2, so its
@@ -616,11 +624,11 @@ their pins, and the report registers along the east edge.
      - Layer
    * - north
      - ``noc_req_*``, ``core_clk``, ``core_rst_n``, grouped at the centre
-     - M5
+     - M3
    * - south
      - ``lane0_cmd`` to ``lane3_cmd``, ``fwd_clk0`` to ``fwd_clk3``, each lane
        under its column with its clock in the middle
-     - M5
+     - M3
    * - east
      - ``dp_col_*``
      - M4
@@ -629,7 +637,7 @@ their pins, and the report registers along the east edge.
      - M4
 
 Pins are placed by script from the port names. The south edge holds 292 pins in
-about 160 um, a pitch of about 0.55 um, well above the M5 track pitch.
+about 160 um, a pitch of about 0.55 um, well above the M3 track pitch.
 
 Lane window
 ~~~~~~~~~~~

@@ -8,19 +8,6 @@ read_sdc $::env(SDC_FILE)
 set_wire_rc -clock -layer $CTS_WIRE_LAYER
 set block [ord::get_db_block]
 
-# Register file pin access
-# Where the M3 and M5 tracks fall on a descriptor SRAM's pin column at a bad offset, every access to its M4 pins
-# breaks end-of-line and corner spacing to the SRAM's own M4 supply stripes, and the router cannot mend it.
-# Those SRAMs move along the row, inside their halo, to the offset of the ones that route clean.
-dict for {name shift} $MACRO_TRACK_SHIFTS {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { error "no macro $name to shift" }
-    lassign [$inst getLocation] x y
-    $inst setPlacementStatus PLACED
-    $inst setLocation [expr {$x + [ord::microns_to_dbu $shift]}] $y
-    $inst setPlacementStatus FIRM
-}
-
 # Port buffers
 # Every port that switches needs a buffer or inverter between it and the logic. Ports that reach logic
 # directly get one here, ahead of the tree, so that the lanes are balanced and timed with it in place. Timing

@@ -14,8 +14,10 @@ source $SET_RC_TCL
 set_dont_use $DONT_USE_CELLS
 
 # Outline
-# The die height solves (ratio * h - 2m)(h - 2m) = core area. It is then rounded to an even number of rows,
-# which keeps the width exactly 1.5 times the height and puts both core edges on the site grid.
+initialize_floorplan -site $PLACE_SITE -die_area $DIE_AREA -core_area $CORE_AREA
+source $MAKE_TRACKS
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -28,29 +30,18 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / ($CORE_UTILIZATION / 100.0)}]
-set margin $CORE_MARGIN
-set ratio $DIE_ASPECT_RATIO
-set height [expr {((1 + $ratio) * $margin + sqrt(pow((1 + $ratio) * $margin, 2) - $ratio * (4 * $margin * $margin - $core_area))) / $ratio}]
-foreach lib [[ord::get_db] getLibs] {
-    set site [$lib findSite $PLACE_SITE]
-    if {$site ne "NULL"} break
-}
-set row_height [ord::dbu_to_microns [$site getHeight]]
-set rows [expr {2 * round(($height - 2 * $margin) / (2 * $row_height))}]
-set height [expr {$rows * $row_height + 2 * $margin}]
-set width [expr {$ratio * $height}]
-initialize_floorplan -site $PLACE_SITE \
-    -die_area [list 0 0 $width $height] \
-    -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
-source $MAKE_TRACKS
-set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+lassign $DIE_AREA die_left die_bottom die_right die_top
+lassign $CORE_AREA core_left core_bottom core_right core_top
+set width [expr {$die_right - $die_left}]
+set height [expr {$die_top - $die_bottom}]
+set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 
 set outline [open $reports/floorplan.txt w]
 puts $outline [format "cell_area_um2 %.3f" $cell_area]
 puts $outline [format "macro_area_um2 %.3f" $macro_area]
 puts $outline [format "die_um %.3f %.3f" $width $height]
-puts $outline [format "core_area_um2 %.3f" [expr {($width - 2 * $margin) * ($height - 2 * $margin)}]]
+puts $outline [format "core_area_um2 %.3f" $core_area]
+puts $outline [format "utilization_pct %.2f" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 close $outline
 
 # Macros and pins

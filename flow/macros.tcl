@@ -52,6 +52,49 @@ proc put_macro {inst x y orientation} {
     puts [format "macro %-60s %-4s %9.3f %9.3f" [$inst getName] $orientation $x $y]
 }
 
+# Descriptor pin columns on the tracks
+# The least move, in database units, that keeps the macro on the site grid and after which the next M3 and M5
+# tracks east of the pin column's west edge lie at the offsets of DESCRIPTOR_TRACK_OFFSETS
+proc track_shift {inst orientation} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set column ""
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        set x [[$iterm getBBox] xMin]
+        if {$column eq "" || $x < $column} { set column $x }
+    }
+    set grids {}
+    dict for {layer offset} [dict get $::DESCRIPTOR_TRACK_OFFSETS $orientation] {
+        set tracks [[$block findTrackGrid [$tech findLayer $layer]] getGridX]
+        lappend grids [lindex $tracks 0] [expr {[lindex $tracks 1] - [lindex $tracks 0]}] [ord::microns_to_dbu $offset]
+    }
+    set row [lindex [$block getRows] 0]
+    set site_origin [lindex [$row getOrigin] 0]
+    set site_step [[$row getSite] getWidth]
+    set x [lindex [$inst getLocation] 0]
+    set reach [expr {[tcl::mathfunc::max {*}[lmap {origin step offset} $grids { set step }]] * $site_step}]
+    for {set distance 0} {$distance <= $reach} {incr distance} {
+        foreach shift [list $distance [expr {-$distance}]] {
+            set met [expr {($x + $shift - $site_origin) % $site_step == 0}]
+            foreach {origin step offset} $grids {
+                if {($origin - ($column + $shift)) % $step != $offset % $step} { set met 0 }
+            }
+            if {$met} { return $shift }
+        }
+    }
+    error "no shift within $reach puts [$inst getName] on its tracks"
+}
+
+proc put_descriptor {inst x y orientation} {
+    put_macro $inst $x $y $orientation
+    set shift [track_shift $inst $orientation]
+    if {$shift != 0} {
+        $inst setPlacementStatus PLACED
+        put_macro $inst [expr {$x + [ord::dbu_to_microns $shift]}] $y $orientation
+    }
+}
+
 # Descriptor pairs across the edges between columns 0 and 1, and 2 and 3
 set descriptor_y [snap [expr {$core_top - $descriptor_height}] $MACRO_GRID_Y]
 set descriptor_left {}
@@ -59,8 +102,8 @@ foreach {west east} {0 1 2 3} {
     set edge [expr {$core_left + ($west + 1) * $column_width}]
     set west_x [snap [expr {$edge - $DESCRIPTOR_CHANNEL / 2.0 - $descriptor_width}] $site_width]
     set east_x [snap [expr {$edge + $DESCRIPTOR_CHANNEL / 2.0}] $site_width]
-    put_macro [dict get $descriptors $west] $west_x $descriptor_y MY
-    put_macro [dict get $descriptors $east] $east_x $descriptor_y R0
+    put_descriptor [dict get $descriptors $west] $west_x $descriptor_y MY
+    put_descriptor [dict get $descriptors $east] $east_x $descriptor_y R0
     dict set span $west [list [expr {$core_left + $west * $column_width}] $west_x]
     dict set span $east [list [expr {$east_x + $descriptor_width}] [expr {$core_left + ($east + 1) * $column_width}]]
 }

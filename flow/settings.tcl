@@ -24,11 +24,12 @@ set MAKE_TRACKS $PLATFORM_DIR/openRoad/make_tracks.tcl
 set DONT_USE_CELLS {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* DHL* DLL* DFFL* DFFASRHQN*}
 
 # Floorplan
-# Cells and macros of the synthesized netlist fill CORE_UTILIZATION percent of the core. The die is
-# DIE_ASPECT_RATIO times as wide as it is high, with the long side south, and the core sits CORE_MARGIN inside.
+# The outline is frozen with the RTL. It was sized for 54% starting utilization at a ratio of 1.5 and stays
+# fixed, so that no later netlist change moves it. The floorplan check holds the design to these figures.
+set DIE_AREA {0 0 190.35 126.90}
+set CORE_AREA {1.08 1.08 189.27 125.82}
 set CORE_UTILIZATION 54
 set DIE_ASPECT_RATIO 1.5
-set CORE_MARGIN 1.08
 set PLACE_SITE asap7sc7p5t
 
 # Macros
@@ -42,6 +43,11 @@ set PAYLOAD_PATH {u_channel(\d).*g_pchan\[(\d)\]}
 set DESCRIPTOR_PATH {u_channel(\d)}
 set PAYLOAD_CHANNEL 6.48
 set DESCRIPTOR_CHANNEL 7.56
+# The router reaches a descriptor SRAM's M4 pins without breaking spacing to the SRAM's own M4 supply stripes
+# only where the M3 and M5 tracks cross its pin column at these offsets, in um from the column's west edge to the
+# next track east of it, by orientation. Each descriptor SRAM moves by the least step that meets both and keeps
+# it on the site grid.
+set DESCRIPTOR_TRACK_OFFSETS {R0 {M3 0.027 M5 0.018} MY {M3 0.025 M5 0.028}}
 set MACRO_GRID_Y 0.048
 set MACRO_ROWS_HALO_X 0.54
 set MACRO_ROWS_HALO_Y 0.54
@@ -142,11 +148,6 @@ set CTS_MAX_SLEW 60
 # No skew on purpose, so that timing repair leaves the tree as it was built
 set CTS_MAX_SKEW 0
 set MACRO_CLOCK_PINS {wclk rclk}
-# Shifts in um that put these SRAMs' pins on the track offset of the pairs that route clean
-set MACRO_TRACK_SHIFTS {
-    u_channel0.u_pim_seq.u_desc_sram.u_macro -0.012
-    u_channel1.u_pim_seq.u_desc_sram.u_macro 0.036
-}
 set MACRO_CLOCK_BUFFER BUFx12f_ASAP7_75t_L
 
 # Lane clocks

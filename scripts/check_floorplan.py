@@ -178,9 +178,20 @@ def check_outline(checker, settings, floorplan, placed, sizes, units):
     ratio = float(settings["DIE_ASPECT_RATIO"])
     checker.check(abs(width / height - ratio) < 0.002, "outline", f"die {width:.3f} x {height:.3f} um, ratio {width / height:.4f}, long side south")
 
+    # The outline is frozen, so the die and the rows' span must equal the settings' figures exactly.
+    frozen_die = tuple(round(float(v) * units) for v in tcl_list(settings["DIE_AREA"]))
+    frozen_core = tuple(round(float(v) * units) for v in tcl_list(settings["CORE_AREA"]))
+    checker.check(placed["die"] == frozen_die and floorplan["die"] == frozen_die, "frozen die",
+                  f"die {placed['die']} against {frozen_die} (DEF units)")
     rows = floorplan["rows"]
     core = (min(r[0] for r in rows), min(r[1] for r in rows),
             max(r[0] + r[2] * r[3] for r in rows), max(r[1] for r in rows) + round(sizes_row_height(sizes, settings) * units))
+    placed_rows = placed["rows"]
+    placed_core = (min(r[0] for r in placed_rows), min(r[1] for r in placed_rows),
+                   max(r[0] + r[2] * r[3] for r in placed_rows),
+                   max(r[1] for r in placed_rows) + round(sizes_row_height(sizes, settings) * units))
+    checker.check(core == frozen_core and placed_core == frozen_core, "frozen core",
+                  f"rows span {placed_core} against {frozen_core} (DEF units)")
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / units ** 2
     tap = settings["TAP_CELL_NAME"]
     cell_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in floorplan["components"].values() if c[0] != tap)
