@@ -42,10 +42,13 @@ remove_fillers
 global_route -start_incremental
 # The scan controls are held constant in functional mode, so the timer leaves the slew of their trees unseen,
 # while they switch in shift mode. Their case analysis is lifted for the repair of slew and load.
+# The reset bypass of scan mode stays visible for setup repair, as in the repair stage.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -case_ports -slew_margin $ECO_LIMIT_MARGIN -cap_margin $ECO_LIMIT_MARGIN
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
+set_case_analysis 0 [get_ports scan_en]
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 if {$setup < 0} { repair_timing -setup -setup_margin 0 -few_cells -skip_cell_moves }
+set_case_analysis 0 [get_ports scan_mode]
 if {$hold < 0} { repair_timing -hold -hold_margin 0 -skip_cell_moves }
 set locked {}
 foreach inst [$block getInsts] {

@@ -15,8 +15,13 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
 # Repair
+# In scan mode the reset synchronizers pass their reset pin straight through, and that path from the pin to
+# every synchronously reset flop must meet the 1.1 ns reset bound in shift mode too. Functional mode holds
+# scan_mode at 0 and so leaves the path unseen, so its case analysis is lifted for setup repair.
 repair_design -case_ports
+unset_case_analysis [get_ports scan_mode]
 repair_timing -setup -setup_margin $SETUP_MARGIN
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -hold -hold_margin $HOLD_MARGIN
 global_connect
 
