@@ -645,9 +645,9 @@ Lane window
 Every lane bit must switch within 45 ps of its lane's forwarded-clock edge at the
 pins, at SS, TT and FF. The data leaves a scan flop and the clock leaves a clock
 gate, and the two differ by about 66 ps at SS. Each forwarded clock therefore
-passes a matched delay of RVT buffers after its gate, sized to that difference at
-SS. Both arms then drive their pin through the same output buffer cell, so the
-10 fF load costs the same on both.
+passes a matched delay after its gate, sized to that difference at SS. Both arms
+then drive their pin through a cell of about the same strength, so the 10 fF
+load costs about the same on both.
 
 The budget has four terms. The offset is what the matched delay leaves, because
 buffers and flops do not scale alike across corners. Rise against fall is the
@@ -701,6 +701,18 @@ design.
      - 12
      - 13
      - 13
+
+The layout builds this in three steps. After the clock tree, each lane's 72
+flops and its gate are moved onto one leaf buffer of their own, driven from the
+branch that clocks most of them. The tree builder clusters sinks by place and
+had split one lane over two branches, where OCV below the common point cost 40
+ps of window. Each lane flop's scan branch also leaves through a buffer of its
+own, so that hold repair on the chain never lands ahead of a lane inverter. The
+matched delay is then sized at SS on placement estimates. After routing, an ECO
+times every choice of threshold voltage (RVT, LVT, SLVT) for the gate and the
+delay cell at SS, TT and FF, one corner a session, on the extracted wires, and
+keeps the pair with the largest worst margin over the three corners. The
+flavours share a footprint, so the swap leaves the wires as they are.
 
 Lanes may differ from one another by up to 120 ps, because the PHY trains each
 lane on its own. The four lane gates hang off one branch of the core_clk tree

@@ -4,7 +4,7 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set final $::env(FINAL_DIR)
 
-read_db $results/6_1_eco.odb
+read_db $results/6_2_lanes.odb
 read_repair_corners
 source $SET_RC_TCL
 
@@ -24,14 +24,14 @@ foreach corner {TT FF} { file copy -force $final/final_SS.spef $final/final_$cor
 
 # Reports
 set block [ord::get_db_block]
-report_checks -path_delay max -group_path_count 5 -fields {fanout slew cap} > $reports/6_2_final_paths.rpt
-report_checks -path_delay min -group_path_count 5 -fields {fanout slew cap} >> $reports/6_2_final_paths.rpt
-report_worst_slack -max > $reports/6_2_final_slack.rpt
-report_worst_slack -min >> $reports/6_2_final_slack.rpt
-report_tns >> $reports/6_2_final_slack.rpt
+report_checks -path_delay max -group_path_count 5 -fields {fanout slew cap} > $reports/6_3_final_paths.rpt
+report_checks -path_delay min -group_path_count 5 -fields {fanout slew cap} >> $reports/6_3_final_paths.rpt
+report_worst_slack -max > $reports/6_3_final_slack.rpt
+report_worst_slack -min >> $reports/6_3_final_slack.rpt
+report_tns >> $reports/6_3_final_slack.rpt
 foreach corner {slow fast} {
-    report_clock_latency -clock core_clk -corner $corner >> $reports/6_2_final_slack.rpt
+    report_clock_latency -clock core_clk -corner $corner >> $reports/6_3_final_slack.rpt
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_2_final_limits.rpt
-report_design_area > $reports/6_2_final_area.rpt
-report_cell_usage >> $reports/6_2_final_area.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_3_final_limits.rpt
+report_design_area > $reports/6_3_final_area.rpt
+report_cell_usage >> $reports/6_3_final_area.rpt

@@ -19,25 +19,6 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
-# Worst setup and hold slack over a lane's pins
-proc lane_slack {lane} {
-    set slacks {}
-    foreach delay {max min} {
-        with_output_to_variable text {
-            report_checks -path_delay $delay -to [get_ports lane${lane}_cmd*] -format end -group_path_count 1
-        }
-        set worst ""
-        foreach line [split $text "\n"] {
-            if {[regexp {^\s*lane\S+\s+\(output\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> required arrival slack]} {
-                if {$worst eq "" || $slack < $worst} { set worst $slack }
-            }
-        }
-        if {$worst eq ""} { error "lane $lane: no $delay path to its pins" }
-        lappend slacks $worst
-    }
-    return $slacks
-}
-
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -59,6 +40,101 @@ foreach bterm [$block getBTerms] {
 }
 if {[llength $extra]} { remove_buffers {*}$extra }
 puts "lanes: [llength $extra] buffers taken out of lane bits"
+estimate_parasitics -placement
+
+# Lane flops and their inverters
+set lane_flops {}
+set lane_inverters {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^lane(\d)_cmd} [$bterm getName]  -> lane]} continue
+    set inverter [[driver_of [$bterm getNet]] getInst]
+    if {![regexp {^INV} [[$inverter getMaster] getName]]} continue
+    set flop [[driver_of [[$inverter findITerm A] getNet]] getInst]
+    if {![regexp {^SDFH} [[$flop getMaster] getName]]} { error "[$bterm getName] leaves [$flop getName], not a scan flop" }
+    dict lappend lane_flops $lane $flop
+    dict set lane_inverters [$flop getName] $inverter
+}
+
+# Lane clock leaves
+# The tree builder clusters sinks by place, so a lane's flops and its forwarded clock's gate can hang on
+# different branches, and OCV then counts on every branch below their common point. One layout lost 40 ps of a
+# lane's window so. Each lane's flops and its gate get a leaf buffer of their own, driven from the branch that
+# clocks most of them, and the forwarded clock and the bits share the tree down to that buffer.
+set lane_buffer_master [[ord::get_db] findMaster $LANE_CLOCK_BUFFER]
+foreach lane {0 1 2 3} {
+    set flops [dict get $lane_flops $lane]
+    set gate [lindex [lane_clock_cells $block $lane] 0]
+    set branches {}
+    foreach flop $flops {
+        set leaf [[driver_of [[$flop findITerm CLK] getNet]] getInst]
+        dict incr branches [[[$leaf findITerm A] getNet] getName]
+    }
+    set parent ""
+    dict for {branch count} $branches {
+        if {$parent eq "" || $count > [dict get $branches $parent]} { set parent $branch }
+    }
+
+    set buffer [odb::dbInst_create $block $lane_buffer_master clkbuf_lane$lane]
+    set net [odb::dbNet_create $block clkbuf_lane${lane}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$block findNet $parent]
+    [$buffer findITerm Y] connect $net
+    set old_leaves {}
+    set x 0
+    set y 0
+    foreach sink [concat $flops [list $gate]] {
+        set clock [$sink findITerm CLK]
+        dict set old_leaves [[$clock getNet] getName] 1
+        $clock disconnect
+        $clock connect $net
+        lassign [$sink getLocation] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+    }
+    set sinks [expr {[llength $flops] + 1}]
+    $buffer setLocation [expr {$x / $sinks}] [expr {$y / $sinks}]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+
+    # Leaves left without sinks go
+    set removed 0
+    foreach name [dict keys $old_leaves] {
+        set leaf_net [$block findNet $name]
+        if {[llength [$leaf_net getITerms]] > 1} continue
+        set leaf [[driver_of $leaf_net] getInst]
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $leaf_net
+        incr removed
+    }
+    puts [format "lanes: lane %d clock leaf under %s, %d flops from %d branches, %d empty leaves removed" \
+        $lane $parent [llength $flops] [dict size $branches] $removed]
+}
+global_connect
+estimate_parasitics -placement
+
+# Scan branch of each lane flop
+# Hold repair on the scan chain would put its buffer ahead of the lane inverter too, which delays that bit (13 ps
+# at SS on one layout). The rest of the flop's load moves behind a buffer of its own, and the flop's output net
+# is kept as it is.
+set isolated 0
+dict for {lane flops} $lane_flops {
+    foreach flop $flops {
+        set net [[$flop findITerm QN] getNet]
+        set inverter [dict get $lane_inverters [$flop getName]]
+        set others {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $flop || [$iterm getInst] eq $inverter} continue
+            lappend others [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+        if {[llength $others]} {
+            set cell [insert_buffer -buffer_cell $LANE_SCAN_BUFFER -load_pins $others -buffer_name lane_scan \
+                -net_name lane_scan]
+            incr isolated
+        }
+        $net setDoNotTouch 1
+    }
+}
+puts "lanes: $isolated scan branches behind their own buffer"
 estimate_parasitics -placement
 
 # Delay chains
@@ -96,8 +172,7 @@ foreach lane {0 1 2 3} {
 
 # Lane paths stay as balanced
 # Later repair sees these paths with several corners loaded, so it may not touch the chain, the lane flops, the
-# inverters behind them or the nets to the pins. The flops' own output nets stay free for hold buffers on the
-# scan chain.
+# inverters behind them or the nets to the pins.
 foreach lane {0 1 2 3} {
     foreach bterm [$block getBTerms] {
         if {![string match "lane${lane}_cmd*" [$bterm getName]] && [$bterm getName] ne "fwd_clk$lane"} continue

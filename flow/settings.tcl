@@ -154,6 +154,55 @@ set MACRO_CLOCK_BUFFER BUFx12f_ASAP7_75t_L
 # Each forwarded clock gets a chain of these after its gate, long enough to centre its lane's window at SS.
 set LANE_DELAY_CELL BUFx2_ASAP7_75t_L
 set LANE_DELAY_LIMIT 12
+# Each lane's flops and its gate share a leaf buffer of the first kind, and each lane flop's scan branch leaves
+# through one of the second.
+set LANE_CLOCK_BUFFER BUFx16f_ASAP7_75t_L
+set LANE_SCAN_BUFFER BUFx2_ASAP7_75t_R
+# After routing, the gate and the delay cells of each lane take the threshold voltage that centres its window over
+# SS, TT and FF together.
+set LANE_FLAVOURS {R L SL}
+
+proc lane_flavour {master flavour} {
+    if {![regsub {_ASAP7_75t_(R|L|SL)$} $master _ASAP7_75t_$flavour name]} { error "$master has no flavour" }
+    return $name
+}
+
+# A lane's clock gate, then the delay cells from the gate to its fwd_clk pin
+proc lane_clock_cells {block lane} {
+    set cells {}
+    set net [[$block findBTerm fwd_clk$lane] getNet]
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq ""} { error "fwd_clk$lane: [$net getName] has no driver" }
+        set master [[$driver getMaster] getName]
+        if {[regexp {^ICG} $master]} { return [linsert $cells 0 $driver] }
+        if {![regexp {^BUF} $master] || [llength $cells] > $::LANE_DELAY_LIMIT} {
+            error "fwd_clk$lane: $master [$driver getName] between its gate and its pin"
+        }
+        set cells [linsert $cells 0 $driver]
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# Worst setup and hold slack over a lane's pins, against its +/-45 ps window
+proc lane_slack {lane} {
+    set slacks {}
+    foreach delay {max min} {
+        with_output_to_variable text {
+            report_checks -path_delay $delay -to [get_ports lane${lane}_cmd*] -format end -group_path_count 1
+        }
+        set worst ""
+        foreach line [split $text "\n"] {
+            if {[regexp {^\s*lane\S+\s+\(output\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> required arrival slack]} {
+                if {$worst eq "" || $slack < $worst} { set worst $slack }
+            }
+        }
+        if {$worst eq ""} { error "lane $lane: no $delay path to its pins" }
+        lappend slacks $worst
+    }
+    return $slacks
+}
 
 # Repair after the tree
 set SETUP_MARGIN 10
