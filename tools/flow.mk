@@ -113,12 +113,13 @@ LANES_DEF := $(FLOW_RESULTS)/4_2_lanes.def
 REPAIR_DEF := $(FLOW_RESULTS)/4_3_repair.def
 ROUTE_DEF := $(FLOW_RESULTS)/5_2_route.def
 ECO_DEF := $(FLOW_RESULTS)/6_1_eco.def
+LANE_ECO_DEF := $(FLOW_RESULTS)/6_2_lanes.def
 FINAL_DEF := $(FLOW_DIR)/final.def
 FINAL_NETLIST := $(FLOW_DIR)/final.v
 FINAL_GDS := $(FLOW_DIR)/final.gds
 LAYOUT_PICTURE := doc/layout.png
 
-.PHONY: cts lanes repair route eco final gds picture
+.PHONY: cts lanes repair route eco lane-eco final gds picture
 
 cts: $(CTS_DEF)
 $(CTS_DEF): $(PLACED_DEF) constraints/func.sdc flow/settings.tcl flow/cts.tcl
@@ -140,17 +141,26 @@ eco: $(ECO_DEF)
 $(ECO_DEF): $(ROUTE_DEF) constraints/func.sdc flow/settings.tcl flow/eco.tcl
 	$(call layout_stage,eco,6_1_eco)
 
+# The lane ECO times every candidate at SS, TT and FF, one session a corner, then swaps the chosen cells.
+lane-eco: $(LANE_ECO_DEF)
+$(LANE_ECO_DEF): $(ECO_DEF) constraints/func.sdc flow/settings.tcl flow/lane_measure.tcl flow/lane_eco.tcl
+	$(call if_changed,,for corner in SS TT FF; do \
+	    $(LAYOUT_ENV) LANE_CORNER=$$corner $(LAYPNR) flow/lane_measure.tcl > $(FLOW_LOGS)/6_2_lanes_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/6_2_lanes_$$corner.log; exit 1; }; done \
+	    && $(LAYOUT_ENV) $(LAYPNR) flow/lane_eco.tcl > $(FLOW_LOGS)/6_2_lanes.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/6_2_lanes.log; false; })
+
 final: $(FINAL_DEF)
 $(FINAL_NETLIST): $(FINAL_DEF)
 	@test -f $@ && touch $@
-$(FINAL_DEF): $(ECO_DEF) constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/finish.tcl
-	$(call layout_stage,finish,6_2_finish,FINAL_DIR=$(FLOW_DIR))
+$(FINAL_DEF): $(LANE_ECO_DEF) constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/finish.tcl
+	$(call layout_stage,finish,6_3_finish,FINAL_DIR=$(FLOW_DIR))
 
 # The GDS merge and the picture use open tools, so they run outside the pinned layout jobs.
 gds: $(FINAL_GDS)
 $(FINAL_GDS): $(FINAL_DEF) flow/settings.tcl flow/merge_gds.py
 	$(call if_changed,,FLOW_HOME=$(FLOW_HOME) $(PIN) python3 flow/merge_gds.py --def $(FINAL_DEF) \
-	    --settings flow/settings.tcl --out $@ > $(FLOW_LOGS)/6_3_gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_3_gds.log; false; })
+	    --settings flow/settings.tcl --out $@ > $(FLOW_LOGS)/6_4_gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_4_gds.log; false; })
 
 picture: $(FINAL_GDS) $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) $(PIN) python3 flow/picture.py $(FINAL_GDS) $(LAYOUT_PICTURE) --def $(FINAL_DEF)
