@@ -1,6 +1,6 @@
 # Ontinyent-SCH build
 #
-# make            hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)
+# make            hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, lane windows, pin table)
 # make test       what CI runs
 # make signoff    every level from a clean checkout, then the sign-off run and the own checks
 

@@ -55,11 +55,23 @@ def lane_rows(run, failures):
     return rows
 
 
+def earliest(row):
+    return min(row["rise_min"], row["fall_min"])
+
+
+def latest(row):
+    return max(row["rise_max"], row["fall_max"])
+
+
+def margin(row):
+    return WINDOW_PS - max(-earliest(row), latest(row))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("figures", nargs="+", help="functional-mode files from clock_lanes.tcl, one a corner")
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
-    parser.add_argument("--out", required=True, help="folder for lane_windows.txt and lane_windows.csv")
+    parser.add_argument("--out", required=True, help="folder for lane_windows.txt, lane_windows.csv and lane_summary.csv")
     args = parser.parse_args()
 
     try:
@@ -106,14 +118,19 @@ def main():
         "Clock edges are read at the output of the cell that drives each fwd_clk pin.",
         "Bits tied low by design are listed as tied and not timed.",
         "",
-        f"{'corner':6} {'lane':>4} {'rise min':>9} {'rise max':>9} {'fall min':>9} {'fall max':>9} {'clock early':>12} {'clock late':>11} {'bits':>5} {'tied':>5}",
+        "The margin is what the worse side of a lane leaves to the window. The first and last bits are those",
+        "with the earliest and the latest offset.",
+        "",
+        f"{'corner':6} {'lane':>4} {'rise min':>9} {'rise max':>9} {'fall min':>9} {'fall max':>9} {'clock early':>12} {'clock late':>11} {'bits':>5} {'tied':>5}"
+        f" {'first':>6} {'last':>5} {'margin':>7}",
     ]
     for row in rows:
         lines.append(f"{row['corner']:6} {row['lane']:>4} {row['rise_min']:9.1f} {row['rise_max']:9.1f} {row['fall_min']:9.1f} "
-                     f"{row['fall_max']:9.1f} {row['clock_early']:12.1f} {row['clock_late']:11.1f} {row['timed']:>5} {row['tied']:>5}")
+                     f"{row['fall_max']:9.1f} {row['clock_early']:12.1f} {row['clock_late']:11.1f} {row['timed']:>5} {row['tied']:>5}"
+                     f" {row['first']:>6} {row['last']:>5} {margin(row):7.1f}")
     lines.append("")
     for corner, spread in spreads.items():
-        lines.append(f"Spread between lanes at {corner}: {spread:.1f} ps")
+        lines.append(f"Spread between lanes at {corner}: {spread:.1f} ps, margin {SPREAD_PS - spread:.1f} ps")
     lines.append("")
     lines += [f"FAIL {failure}" for failure in failures] or ["All lanes are inside their windows at every corner."]
     with open(os.path.join(args.out, "lane_windows.txt"), "w") as report:
@@ -132,6 +149,16 @@ def main():
                 writer.writerow([corner, lane, bit, "", "", "", "", "tied"])
             for lane, bit in run["lane_untimed"]:
                 writer.writerow([corner, lane, bit, "", "", "", "", "untimed"])
+
+    with open(os.path.join(args.out, "lane_summary.csv"), "w", newline="") as table:
+        writer = csv.writer(table)
+        writer.writerow(["corner", "lane", "earliest_ps", "first_bit", "latest_ps", "last_bit", "margin_ps",
+                         "clock_early_ps", "clock_late_ps", "timed_bits", "tied_bits", "spread_ps", "spread_margin_ps"])
+        for row in rows:
+            spread = spreads.get(row["corner"])
+            writer.writerow([row["corner"], row["lane"], f"{earliest(row):.2f}", row["first"], f"{latest(row):.2f}", row["last"],
+                             f"{margin(row):.2f}", f"{row['clock_early']:.2f}", f"{row['clock_late']:.2f}", row["timed"], row["tied"],
+                             "" if spread is None else f"{spread:.2f}", "" if spread is None else f"{SPREAD_PS - spread:.2f}"])
 
     # Summary
     print(f"{'corner':6} {'lane':>4} {'min':>7} {'max':>7} {'clock':>7}")

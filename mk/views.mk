@@ -1,0 +1,76 @@
+# Hand-off views of the final layout
+#
+# make views                           every view of build/flow/final.* in build/views, and doc/pin_table.rst
+# make views VIEWS_DIR=build/trial     the same views in another folder
+
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_LAYOUT_DIR ?= $(BUILD)/flow
+VIEWS_CPUS ?= 12-14
+VIEWS_THREADS ?= 3
+VIEWS_PIN := taskset -c $(VIEWS_CPUS)
+VIEW_CORNERS := slow typical fast
+LANE_CORNERS := SS TT FF
+PIN_TABLE_DOC ?= doc/pin_table.rst
+SIGNAL_PORTS := 623
+
+VIEWS_DEF := $(VIEWS_LAYOUT_DIR)/final.def
+VIEWS_CHAINS := $(VIEWS_LAYOUT_DIR)/reports/scan_chains.txt
+VIEWS_SOURCES := $(VIEWS_DEF) $(VIEWS_LAYOUT_DIR)/final.odb $(VIEWS_LAYOUT_DIR)/final.v $(VIEWS_LAYOUT_DIR)/final.gds \
+    $(foreach corner,$(LANE_CORNERS),$(VIEWS_LAYOUT_DIR)/final_$(corner).spef) $(VIEWS_CHAINS)
+VIEWS_MANIFEST := $(VIEWS_DIR)/layout.txt
+VIEWS_LANE_TIMING := $(VIEWS_DIR)/lane_timing
+VIEWS_LANE_FIGURES := $(foreach corner,$(LANE_CORNERS),$(VIEWS_LANE_TIMING)/$(corner)_func.txt)
+VIEWS_LANE_REPORT := $(VIEWS_DIR)/lane_windows.txt $(VIEWS_DIR)/lane_windows.csv $(VIEWS_DIR)/lane_summary.csv
+VIEWS_COPIES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef
+VIEWS := $(VIEWS_COPIES) $(VIEWS_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib) \
+    $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc $(VIEWS_LANE_FIGURES) $(VIEWS_LANE_REPORT) \
+    $(VIEWS_DIR)/pins.csv $(VIEWS_DIR)/scan_chains.csv $(PIN_TABLE_DOC)
+
+.PHONY: all views
+
+all: views
+
+# A timer session takes about 1.1 GB, so the views are built one at a time even under make -j.
+.NOTPARALLEL: views
+
+# Every view is built after the final database is fingerprinted, and the fingerprint is checked again at the
+# end. Another build that lands in the folder meanwhile fails the target instead of mixing two layouts.
+views: $(VIEWS)
+	@python3 scripts/views_layout.py verify $(VIEWS_MANIFEST) --built $(VIEWS) \
+	    --copy $(VIEWS_DIR)/$(TOP).gds=$(VIEWS_LAYOUT_DIR)/final.gds $(VIEWS_DIR)/$(TOP).v=$(VIEWS_LAYOUT_DIR)/final.v \
+	        $(VIEWS_DIR)/$(TOP).spef=$(VIEWS_LAYOUT_DIR)/final_SS.spef \
+	    --names $(foreach figures,$(VIEWS_LANE_FIGURES),"$(figures)=layout $(VIEWS_DEF)") \
+	    --stamp $(PIN_TABLE_DOC)=$(VIEWS_DEF)
+
+# Final database
+# Only the DEF, netlist and GDS have rules. The database and parasitics come from the DEF's stage, and the
+# scan chain report from an earlier stage of the same build, and they are fingerprinted with them.
+$(VIEWS_MANIFEST): $(VIEWS_DEF) $(VIEWS_LAYOUT_DIR)/final.v $(VIEWS_LAYOUT_DIR)/final.gds scripts/views_layout.py
+	@mkdir -p $(VIEWS_DIR)
+	@python3 scripts/views_layout.py record $@ $(VIEWS_SOURCES)
+
+# Copies
+$(VIEWS_DIR)/$(TOP).gds: $(VIEWS_MANIFEST)
+	cp $(VIEWS_LAYOUT_DIR)/final.gds $@
+$(VIEWS_DIR)/$(TOP).v: $(VIEWS_MANIFEST)
+	cp $(VIEWS_LAYOUT_DIR)/final.v $@
+$(VIEWS_DIR)/$(TOP).spef: $(VIEWS_MANIFEST)
+	cp $(VIEWS_LAYOUT_DIR)/final_SS.spef $@
+
+# Constraints for the timing model
+# The driving cell is left out, because the model would count it into every arc and the chip's own
+# constraints give the real driver.
+$(VIEWS_DIR)/%_views.sdc: constraints/%.sdc
+	@mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' $< > $@
+
+# Lane window report
+# A failed check leaves its report for reading but dates it back, so that the next make runs it again.
+$(VIEWS_LANE_REPORT) &: $(VIEWS_LANE_FIGURES) scripts/check_lanes.py scripts/timing_figures.py
+	@cd scripts && python3 check_lanes.py $(abspath $(VIEWS_LANE_FIGURES)) --corners $(LANE_CORNERS) --out $(abspath $(VIEWS_DIR)) \
+	    || { touch -d @0 $(abspath $(VIEWS_LANE_REPORT)); false; }
+
+# Pin table and scan chains
+$(VIEWS_DIR)/pins.csv $(VIEWS_DIR)/scan_chains.csv $(PIN_TABLE_DOC) &: $(VIEWS_MANIFEST) scripts/pin_table.py
+	@python3 scripts/pin_table.py $(VIEWS_DEF) --csv $(VIEWS_DIR)/pins.csv --rst $(PIN_TABLE_DOC) --ports $(SIGNAL_PORTS) \
+	    --chains $(VIEWS_CHAINS) --chains-csv $(VIEWS_DIR)/scan_chains.csv
