@@ -1,50 +1,40 @@
 # Hand-off views and the whole sign-off run
 #
-# make views      GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both modes, in build/views
+# make views      the timer's sessions for the Liberty models, LEF, SDC and lane figures (mk/views.mk holds the rest)
 # make signoff    every stage from the RTL to the GDS, then the sign-off command and the own checks
 #                 (SIGNOFF_ARGS=--record renews runs/signoff.csv)
 
-VIEWS_DIR := $(BUILD)/views
-VIEW_CORNERS := slow typical fast
 SIGNOFF_OUT := $(BUILD)/signoff/full
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 
-.PHONY: all views signoff
+.PHONY: signoff
 
-all: views
+# Views of the final database, one corner and mode a session
+VIEWS_TIMER = $(VIEWS_PIN) laypnr -threads $(VIEWS_THREADS) -exit
+VIEWS_ENV = FLOW_HOME=$(FLOW_HOME) FINAL_DIR=$(VIEWS_LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR)
 
-# The views are written from constraints without the driving cell, which the timing model would otherwise count
-# into every arc, and which the chip's own constraints give anyway.
-$(VIEWS_DIR)/%_views.sdc: constraints/%.sdc
-	@mkdir -p $(VIEWS_DIR)
-	grep -v '^set_driving_cell' $< > $@
-
-$(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DEF) $(VIEWS_DIR)/func_views.sdc flow/views.tcl
-	FLOW_HOME=$(FLOW_HOME) FINAL_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* VIEW_MODE=func \
-	    VIEW_SDC=$(VIEWS_DIR)/func_views.sdc $(LAYPNR) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1 \
-	    || { tail -20 $(VIEWS_DIR)/$*.log; false; }
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_MANIFEST) $(VIEWS_DIR)/func_views.sdc flow/views.tcl
+	@echo "timer: timing model at $*"
+	@$(VIEWS_ENV) VIEW_CORNER=$* VIEW_MODE=func VIEW_SDC=$(VIEWS_DIR)/func_views.sdc \
+	    $(VIEWS_TIMER) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/$*.log; false; }
 
 $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_func.sdc: $(VIEWS_DIR)/$(TOP)_slow.lib
 	@test -f $@ && touch $@
 
-$(VIEWS_DIR)/$(TOP)_shift.sdc: $(FINAL_DEF) $(VIEWS_DIR)/shift_views.sdc flow/views.tcl
-	FLOW_HOME=$(FLOW_HOME) FINAL_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=slow VIEW_MODE=shift \
-	    VIEW_SDC=$(VIEWS_DIR)/shift_views.sdc $(LAYPNR) flow/views.tcl > $(VIEWS_DIR)/shift.log 2>&1 \
-	    || { tail -20 $(VIEWS_DIR)/shift.log; false; }
+$(VIEWS_DIR)/$(TOP)_shift.sdc: $(VIEWS_MANIFEST) $(VIEWS_DIR)/shift_views.sdc flow/views.tcl
+	@echo "timer: constraints of shift"
+	@$(VIEWS_ENV) VIEW_CORNER=slow VIEW_MODE=shift VIEW_SDC=$(VIEWS_DIR)/shift_views.sdc \
+	    $(VIEWS_TIMER) flow/views.tcl > $(VIEWS_DIR)/shift.log 2>&1 || { tail -20 $(VIEWS_DIR)/shift.log; false; }
 
-$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
-$(VIEWS_DIR)/$(TOP).v: $(FINAL_NETLIST)
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
-$(VIEWS_DIR)/$(TOP).spef: $(FINAL_DEF)
-	@mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_DIR)/final_SS.spef $@
-
-views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib) \
-    $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
+# Lane figures, from the same script as the own checks but on the views' database and into the views' folder
+$(VIEWS_LANE_TIMING)/%_func.txt: $(VIEWS_MANIFEST) scripts/clock_lanes.tcl constraints/func.sdc
+	@mkdir -p $(dir $@)
+	@rm -f $@
+	@echo "timer: lane figures at $*"
+	@LAYOUT_DEF=$(VIEWS_DEF) CORNER=$* MODE=func SDC_FILE=constraints/func.sdc SPEF_FILE=$(VIEWS_LAYOUT_DIR)/final_$*.spef \
+	    OUTPUT=$@ $(VIEWS_TIMER) scripts/clock_lanes.tcl > $(VIEWS_LANE_TIMING)/$*_func.log 2>&1 \
+	    || { tail -20 $(VIEWS_LANE_TIMING)/$*_func.log; echo "FAIL  timer: no lane figures at $*"; false; }
 
 # The whole sign-off, one run at a time. The own checks run even when the command fails, and either failure
 # fails the target. The command's line holds no recursive make, so that make -n only prints it.
