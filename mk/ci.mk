@@ -5,7 +5,7 @@ CI_CORES ?= 8
 
 .PHONY: test test-bench test-early test-floorplan
 
-test: test-bench model-test ci-flow ci-equiv test-early test-floorplan
+test: test-bench model-test formal ci-flow ci-equiv test-early test-floorplan
 
 # Lock, design rules, every bench run on the RTL, mutants, and coverage since the RTL freeze
 test-bench:

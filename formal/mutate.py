@@ -1,0 +1,66 @@
+#!/usr/bin/env python3
+"""Make a mutated copy of one RTL unit for a miter.
+
+    mutate.py NAME OUT.sv
+
+reads the unit from rtl/, applies the edit named NAME, renames the module with
+the suffix _mut and writes OUT.sv. Each edit must match exactly once. Nothing
+under rtl/ is changed.
+"""
+import re
+import sys
+from pathlib import Path
+
+# name: ([(file, module, [(text, replacement), ...]), ...], what the edit does)
+# Every module of the list is renamed with _mut, so a copy of a unit that holds
+# the mutated one instantiates the mutated copy.
+BANK_TABLE_94 = ("rtl/sch_bank_table.sv", "sch_bank_table", [
+    ("        row_count_q[bank] <= 8'd255;\n",
+     "        row_count_q[bank] <= (bank == 14) ? row_count_next : 8'd255;\n"),
+])
+PCHAN_94 = ("rtl/sch_pchan.sv", "sch_pchan", [
+    ("  sch_bank_table u_banks (\n", "  sch_bank_table_mut u_banks (\n"),
+])
+
+EDITS = {
+    "19": ([("rtl/sch_queue.sv", "sch_queue", [
+        ("        hit_count_q[bank] <= 4'd0;\n",
+         "        hit_count_q[(bank == 14) ? 6 : bank] <= 4'd0;\n"),
+    ])], "the reset write of bank 14's row-hit counter goes to bank 6 (mutant 19)"),
+    "19_noclear": ([("rtl/sch_queue.sv", "sch_queue", [
+        ("        hit_count_q[bank] <= 4'd0;\n",
+         "        hit_count_q[(bank == 14) ? 6 : bank] <= 4'd0;\n"),
+        ("      if (close_bank_here || !miss_waiting_q[bank]) begin\n",
+         "      if (close_bank_here || (!miss_waiting_q[bank] && bank != 14)) begin\n"),
+    ])], "mutant 19, and bank 14's counter is no longer cleared while no miss waits "
+         "(a visible mutant, the bad input of the queue miter)"),
+    "94": ([BANK_TABLE_94, PCHAN_94],
+           "bank 14's row-command timer loses its reset to 255 and takes its next count "
+           "(mutant 94), in a copy of sch_pchan"),
+    "27": ([("rtl/sch_picker.sv", "sch_picker", [
+        ("  assign drain = win_drain\n              && !refresh_running\n",
+         "  assign drain = win_drain\n"),
+    ])], "the window drain ignores a running refresh (mutant 27)"),
+}
+
+def main():
+    name, out = sys.argv[1], Path(sys.argv[2])
+    units, what = EDITS[name]
+    parts = [f"// Made by formal/mutate.py {name} from rtl/, do not edit: {what}\n"]
+    for source, module, edits in units:
+        text = Path(source).read_text()
+        for old, new in edits:
+            if text.count(old) != 1:
+                sys.exit(f"mutate.py {name}: {old!r} matches {text.count(old)} times in {source}")
+            text = text.replace(old, new)
+        header = re.compile(rf"^module {module}\b", re.M)
+        if len(header.findall(text)) != 1:
+            sys.exit(f"mutate.py {name}: no single 'module {module}' in {source}")
+        parts.append(f"// {source}, module renamed {module}_mut\n" + header.sub(f"module {module}_mut", text))
+    out.parent.mkdir(parents=True, exist_ok=True)
+    out.write_text("".join(parts))
+    print(f"mutate.py {name}: {out}: {what}")
+
+
+if __name__ == "__main__":
+    main()
