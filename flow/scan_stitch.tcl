@@ -31,20 +31,31 @@ proc clock_root {inst} {
     error "clock of [$inst getName] is too deep"
 }
 
-# The flop that drives a flop's D pin through buffers and inverters alone, or empty
-proc data_source {inst} {
-    set net [[$inst findITerm D] getNet]
-    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+# Flops in the fan-in of a flop's D pin, up to four cells back
+# A synchronizer's stages have a synchronous reset, so its first stage takes the other clock's flop through a
+# gate and not only through buffers.
+proc data_sources {inst} {
+    set sources {}
+    set nets [list [[$inst findITerm D] getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set driver [$iterm getInst]
+                if {[regexp {^(SDFH|DFFHQN)} [master_of $driver]]} {
+                    lappend sources $driver
+                } elseif {![[$driver getMaster] isBlock]} {
+                    foreach input [$driver getITerms] {
+                        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
+                    }
+                }
+            }
         }
-        if {$driver eq ""} { return "" }
-        if {[regexp {^(SDFH|DFFHQN)} [master_of $driver]]} { return $driver }
-        if {![regexp {^(BUF|INV|HB)} [master_of $driver]]} { return "" }
-        set net [[$driver findITerm A] getNet]
+        set nets $next
     }
-    return ""
+    return $sources
 }
 
 # Flops by clock
@@ -59,14 +70,17 @@ foreach inst [$block getInsts] {
     dict lappend flops $root $inst
 }
 
-# First stages of synchronizers: data straight from a flop of the other clock
+# First stages of synchronizers, and every other flop that takes data from a flop of the other clock
 set first_stages {}
 foreach inst [concat [dict get $flops core_clk] [dict get $flops cfg_clk]] {
-    set source [data_source $inst]
-    if {$source ne "" && [dict get $clock_of [$source getName]] ne [dict get $clock_of [$inst getName]]} {
-        lappend first_stages [$inst getName]
+    foreach source [data_sources $inst] {
+        if {[dict get $clock_of [$source getName]] ne [dict get $clock_of [$inst getName]]} {
+            lappend first_stages [$inst getName]
+            break
+        }
     }
 }
+puts "scan: [llength $first_stages] flops take data from the other clock and end no chain"
 
 # Serpentine order: strip by strip from the south, west to east and back
 proc serpentine {insts strip} {
