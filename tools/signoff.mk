@@ -2,7 +2,8 @@
 #
 # make views      the timer's sessions for the Liberty models, LEF, SDC and lane figures (mk/views.mk holds the rest)
 # make signoff    every stage from the RTL to the GDS, then the sign-off command and the own checks
-#                 (SIGNOFF_ARGS=--record renews runs/signoff.csv)
+#                 (SIGNOFF_ARGS=--record renews runs/signoff.csv; SIGNOFF_ARGS=--release holds a release
+#                 to the release bars and compares its figures with that record)
 
 SIGNOFF_OUT := $(BUILD)/signoff/full
 SIGNOFF_JOBS ?= 4
@@ -39,7 +40,7 @@ $(VIEWS_LANE_TIMING)/%_func.txt: $(VIEWS_MANIFEST) scripts/clock_lanes.tcl const
 # The whole sign-off, one run at a time. The own checks run even when the command fails, and either failure
 # fails the target. The command's line holds no recursive make, so that make -n only prints it.
 signoff: $(FINAL_GDS) $(FINAL_NETLIST)
-	@rm -f $(SIGNOFF_OUT).failed
+	@mkdir -p $(dir $(SIGNOFF_OUT)) && rm -f $(SIGNOFF_OUT).failed
 	$(PIN) signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || touch $(SIGNOFF_OUT).failed
 	$(MAKE) --no-print-directory own-checks
 	@! test -f $(SIGNOFF_OUT).failed || { echo "the sign-off command failed, see $(SIGNOFF_OUT)"; false; }
