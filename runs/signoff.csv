@@ -1,17 +1,17 @@
 name,figure,value
 ontinyent_sch,bench_column_commands_per_kcycle,8000
 ontinyent_sch,bench_idle_activate_cycles,4
-ontinyent_sch,cell_area_um2,12435.1
+ontinyent_sch,cell_area_um2,12519
 ontinyent_sch,core_area_um2,23474.8
 ontinyent_sch,die_area_um2,24155.4
 ontinyent_sch,excepted_endpoints,13592
 ontinyent_sch,exceptions,18
-ontinyent_sch,hold_slack_ns,0.008068
+ontinyent_sch,hold_slack_ns,0.007976
 ontinyent_sch,max_delays_ns,1.1
 ontinyent_sch,multicycles,-1
 ontinyent_sch,period_ns,1.1111
-ontinyent_sch,power_mw,92.1144
-ontinyent_sch,setup_slack_ns,0.007639
-ontinyent_sch,synth_cells,83036
-ontinyent_sch,timed_endpoints,54720
-ontinyent_sch,wire_length_um,557358
+ontinyent_sch,power_mw,92.012
+ontinyent_sch,setup_slack_ns,0.028999
+ontinyent_sch,synth_cells,83124
+ontinyent_sch,timed_endpoints,54724
+ontinyent_sch,wire_length_um,567462
