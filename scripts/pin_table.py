@@ -320,7 +320,7 @@ def write_rst(path, source, layout_id, die, rows, supplies, chains):
 
     lines += ["Pins", "----", ""]
     for interface in sorted({row["interface"] for row in rows},
-                            key=lambda name: min(EDGE_ORDER.index(row["edge"]) for row in rows if row["interface"] == name)):
+                            key=lambda name: (min(EDGE_ORDER.index(row["edge"]) for row in rows if row["interface"] == name), name)):
         members = sorted((row for row in rows if row["interface"] == interface), key=lambda row: (row["bus"], row["index"]))
         heading = f"``{interface}_*``" if any("_" in row["port"] for row in members) else f"``{interface}``"
         lines += [heading, "~" * len(heading), ""]
