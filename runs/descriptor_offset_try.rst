@@ -35,3 +35,7 @@ the small move changed global placement, and the layout lost 21 ps of setup
 margin and 5 ps of hold margin. The worst paths were not examined. We kept the
 signed-off layout, and the move stays in the clock-tree stage. No sign-off run
 judged this layout.
+
+A later rebuild of this placement read its worst paths. Both were lane 2
+against its forwarded clock, and the cause was the clock tree's split of the
+lane and a hold buffer ahead of the lane inverters (``runs/closure.rst``).

@@ -12,3 +12,6 @@ route-signoff-3,12,sign-off,91426,0.0248,0.0,0.0071,0,0,14376,whole_signoff_3.rs
 route-signoff-4,12,sign-off,91426,0.0248,0.0,0.0071,0,0,14376,whole_signoff_4.rst
 release-signoff,12,sign-off,91426,0.0248,0.0,0.0071,0,0,14376,release_signoff.rst
 descriptor-offset-try,12,detailed route,not measured,0.0034,0.0,0.0019,0,0,not measured,descriptor_offset_try.rst
+descriptor-offset-rebuild,12,routed ECO,not measured,0.0034,0.0,0.0019,0,0,not measured,closure.rst
+route-signoff-5,12,sign-off,91311,0.0288,0.0,0.0075,0,0,14505,whole_signoff_5.rst
+route-signoff-6,12,sign-off,92319,0.0290,0.0,0.0080,0,0,14595,whole_signoff_6.rst
