@@ -10,33 +10,192 @@ notes cover what chip integration must provide and may rely on. The bit maps and
 registers are in "Ontinyent-SCH interface", and the design and its budgets in
 "Ontinyent-SCH specification".
 
+Figures measured on the layout name the run record that gave them. Today that
+is the layout of release 1.0, which the sixth whole sign-off judged and the
+release run rebuilt unchanged ("Release 1.0"). Pin positions, supply straps and scan chains are
+generated with the views from the same final database and are given in
+"Ontinyent-SCH pin table".
+
 Views
 -----
 
-``make`` builds every view from the checkout.
+``make`` (``make views``) builds every view from the final database of one
+build, in ``build/views``. It fingerprints the layout, netlist, parasitics and
+GDS before the first view and checks them again after the last, so views from
+two builds are never mixed. The fingerprints are kept in ``layout.txt`` with the
+views. On the current layout the whole target takes under a minute and a half
+on three cores.
 
 .. list-table::
    :header-rows: 1
+   :widths: 24 38 38
 
    * - View
      - Contents
-   * - GDS
-     - layout with the SRAM macros merged
-   * - LEF
-     - abstract with signal pins, blockages on M1 to M8 and supply pins on M9
-   * - Liberty
-     - timing model of the block at SS, TT and FF
-   * - netlist
-     - routed gate-level Verilog
-   * - SPEF
-     - extracted parasitics of the routed block
-   * - SDC
-     - constraints for ``func`` and for ``shift``
-   * - lane window report
-     - each lane's window and the spread between lanes at SS, TT and FF
+     - Left out
+   * - ``ontinyent_sch.gds``
+     - the filled layout with the standard cells merged from the kit, at a
+       database unit of 0.25 nm
+     - the layout of the 12 SRAMs, whose cells are empty
+   * - ``ontinyent_sch.lef``
+     - abstract of class BLOCK, 190.35 x 126.90 um, signal pins on M3 and M4,
+       supply pins on M9, and a blockage over the whole die on M1 to M9
+     - antenna figures, and every shape inside the die, for which the
+       blockage stands
+   * - ``ontinyent_sch_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C)
+     - power, generated clocks, and the lane multicycle paths that relate each
+       lane to its forwarded clock
+   * - ``ontinyent_sch.v``
+     - routed gate-level netlist with the 12 SRAM instances
+     - supply ports, tap and filler cells
+   * - ``ontinyent_sch.spef``
+     - extracted parasitics of every routed net
+     - 356 single-pin nets without a wire (344 unused SRAM read-data outputs
+       and 12 unused carry outputs)
+   * - ``ontinyent_sch_func.sdc``, ``ontinyent_sch_shift.sdc``
+     - the block's constraints of both modes as signed off
+     - the driving cell of the inputs
+   * - ``lane_windows.txt``, ``lane_summary.csv``, ``lane_windows.csv``
+     - each lane's window against its forwarded clock at SS, TT and FF, per lane
+       and per bit
+     -
+   * - ``pins.csv``, ``scan_chains.csv``
+     - edge, layer, centre and width of every pin and supply strap, and the
+       length and clock of every scan chain
+     -
 
-The SRAM macros have a typical timing view only. Their arcs carry a 10% derate,
-so the Liberty model's figures for paths through them are estimates.
+Liberty model
+~~~~~~~~~~~~~
+
+Each corner is written in a timer session of its own from the functional
+constraints, with the input driving cell removed because the model would
+otherwise count it into every arc. Each clock-to-output and combinational arc
+comes twice, in an early group (the one with an ``sdf_cond``) and a late group.
+The model has no power or leakage figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Ports
+     - Edge
+     - Arcs and checks
+   * - ``noc_req_valid``, ``noc_req_data[63:16]``
+     - north
+     - setup and hold to the rising edge of core_clk
+   * - ``noc_req_data[15:0]``
+     - north
+     - none, the bits are reserved and not connected
+   * - ``noc_req_ready``
+     - north
+     - clock to output from the rising edge of core_clk
+   * - ``core_rst_n``
+     - north
+     - setup to the rising edges of core_clk and cfg_clk, no hold
+   * - ``dp_col_stall[7:0]``
+     - east
+     - setup and hold to the rising edge of core_clk
+   * - ``dp_col_valid[7:0]``, 116 bits of ``dp_col_tag``
+     - east
+     - clock to output from the rising edge of core_clk
+   * - 12 bits of ``dp_col_tag``
+     - east
+     - none, these are the pseudo-channel bits that are always zero (bits 2:0,
+       17, 18, 32, 34, 50, 64, 65, 81 and 96)
+   * - ``csr_req``, ``csr_we``, ``csr_addr[15:2]``, ``csr_wdata[15:0]``
+     - west
+     - setup and hold to the rising edge of cfg_clk
+   * - ``csr_addr[1:0]``, ``csr_wdata[31:16]``
+     - west
+     - none, the bits are ignored
+   * - ``csr_ack``, ``csr_rdata[31:0]``
+     - west
+     - clock to output from the rising edge of cfg_clk
+   * - ``cfg_rst_n``
+     - west
+     - setup to the rising edge of cfg_clk, no hold
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - west
+     - setup and hold, and clock to output, on core_clk
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - west
+     - the same on cfg_clk
+   * - ``scan_en``, ``scan_mode``
+     - west
+     - none, both are held at 0 in ``func``
+   * - ``lane0_cmd`` to ``lane3_cmd``, 66 bits each
+     - south
+     - clock to output from the rising edge of core_clk
+   * - bits 22:20 and 58:56 of each lane
+     - south
+     - none, these column bits are always zero
+   * - ``fwd_clk0`` to ``fwd_clk3``
+     - south
+     - combinational, positive unate from core_clk, marked as a clock
+   * - ``core_clk``, ``cfg_clk``
+     -
+     - minimum and maximum clock tree path, minimum period, minimum pulse width
+
+Every data port is registered at the pins (see Pipeline in "Ontinyent-SCH
+specification"), and a timer query on the layout of the fourth whole sign-off
+found no path from an input or to an output through an SRAM pin. The RTL has
+not changed since, so the port arcs do not rest
+on the SRAMs' typical-only view. What does rest on it, and is an estimate, is
+the following.
+
+* The minimum period of core_clk, which covers the internal paths, the SRAM
+  read paths among them. At SS it is 1,111.10 ps against the period of
+  1,111.1 ps, so a chip timer that checks it finds almost no slack. We did not
+  trace which path sets it. The block's own setup slack at SS is +29.0 ps
+  ("Sixth whole sign-off").
+* The latest core_clk sink at SS, which is the read clock pin of a descriptor
+  SRAM, so the insertion delay at SS is an estimate too.
+* The drop figures under Pins and power, which count the SRAMs' Liberty power
+  and the specification's SRAM power together.
+
+Note that at FF the timer reads two versions of the kit's simple-gate RVT
+library (``211120`` and ``250407``), as the session logs of the fast model and
+of the lane window run state. It takes pins and functions from the first and
+delays from the last, so the FF figures of those 56 cells rest on the
+``250407`` tables.
+
+The lane outputs and the forwarded clocks both hang off core_clk in the model,
+the lane bits as clock-to-output arcs and each ``fwd_clkN`` as a combinational
+arc. The model has no generated clocks and leaves out the lane multicycle
+paths, since the timer drops exceptions with ``-to``. A chip timer that takes
+the window from the model therefore sees no shared path between a lane and its
+clock and gives no credit for it. The chip must declare each ``fwd_clkN`` pin of
+the instance as a clock generated from core_clk, and must take the window itself
+from the lane window report, which times every bit against its clock at the pins
+with that credit. We did not time the lanes through the model at chip level.
+
+Other views
+~~~~~~~~~~~
+
+The LEF blocks every metal layer over the whole die, M9 included, and the
+threshold-voltage layers too. The chip can therefore route nothing over the
+block and must reach the M9 supply pins from above through V9, or on M9 only
+where its straps coincide with the pins.
+
+The GDS contains the 12 SRAM instances, 8 of ``fakeregfile_32x46`` and 4 of
+``fakeregfile_128x64``, as empty cells, because the kit has no layout for them.
+Chip-level DRC and LVS must treat them as black boxes until a memory layout
+exists.
+
+The netlist references the kit's cells at three threshold voltages. The kit
+models only its RVT cells for simulation, so a gate-level run needs copies
+renamed for LVT and SLVT, and the SRAMs need behavioural models as well. The
+kit's SRAM models cannot be used.
+
+The SPEF comes from one extraction. The kit has one set of extraction rules, so
+the same parasitics stand for SS, TT and FF.
+
+The SDC are written from the block's own constraints. The port budgets count
+from the mean clock arrival at the registers, and the written files give that
+reference as one register clock pin per clock. They serve to retime the block
+with its netlist and SPEF. At chip level the Liberty model takes their place.
 
 Clocks
 ------
@@ -48,22 +207,58 @@ Clocks
      - Direction
      - Frequency
      - Source
+     - Uncertainty at sign-off, setup / hold
    * - ``core_clk``
      - in
      - 900 MHz
      - SoC clock generator
+     - 35 / 8 ps
    * - ``cfg_clk``
      - in
      - 200 MHz, asynchronous to core_clk
      - register interconnect
+     - 150 / 8 ps
    * - ``fwd_clk0`` to ``fwd_clk3``
      - out
      - 900 MHz
      - generated from core_clk inside the block, one per lane
+     - 1 ps
 
-In scan shift both input clocks run at 100 MHz. The core_clk insertion delay is
-at most 350 ps, and the Liberty model gives its value at each corner for
-balancing with the network-on-chip and the data path.
+The chip's clock jitter at the pins must fit inside the uncertainty that the
+block was signed off with. In scan shift both input clocks run at 100 MHz. Both
+clocks must run while ``core_rst_n`` is low, because the core reset is
+synchronized on both, and cfg_clk must run while ``cfg_rst_n`` is low.
+
+The core_clk insertion delay is at most 350 ps by specification. The own checks
+measure it from the pin to every register and SRAM clock pin without derates,
+and the model gives it as its clock tree paths. The table gives both for the
+layout of release 1.0 ("Sixth whole sign-off" for the own checks, the views of
+the release run for the model), the model's at 20 ps input slew for a rising
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - core_clk, own checks, earliest / latest sink
+     - core_clk, model, min / max
+     - cfg_clk, model, min / max
+   * - SS
+     - 210.1 / 268.2 ps
+     - 203.1 / 257.9 ps
+     - 57.5 / 61.6 ps
+   * - TT
+     - 157.1 / 203.3 ps
+     - 153.9 / 198.1 ps
+     - 45.4 / 48.9 ps
+   * - FF
+     - 127.7 / 170.4 ps
+     - 126.1 / 167.5 ps
+     - 38.1 / 41.1 ps
+
+The lane window runs of ``make views`` repeat the own checks' figures in
+``lane_timing/*_func.txt`` with the views. The flow's final report, with 5% OCV,
+gives 199.6 to 281.6 ps at SS and 121.3 to 178.9 ps at FF for a rising edge.
 
 Resets
 ------
@@ -71,7 +266,7 @@ Resets
 Both resets are active low and may be asserted at any time. The block
 synchronizes assertion and release to its own clocks, so neither needs to be
 synchronous at the pin, but each must stay low for its minimum length with its
-clocks running.
+clocks running. The two may be released in either order.
 
 .. list-table::
    :header-rows: 1
@@ -87,11 +282,42 @@ clocks running.
      - 8 cfg_clk cycles (40 ns)
      - clears the register port only, and drops a transfer under way
 
+A start-up runs as follows.
+
+1. Both clocks run with both resets low for at least the lengths above.
+2. After ``core_rst_n`` rises, every pseudo-channel issues ``PREA`` 256 cycles
+   later, and ``noc_req_ready`` rises ``T_RP`` cycles after that and at most
+   four cycles later. At the reset value of ``T_RP`` (255) ready is high at most
+   515 cycles (572 ns) after the release.
+3. The register port takes its first transfer at the first rising edge of
+   cfg_clk after ``cfg_rst_n`` has been released through its synchronizer.
+   Software programs the timing registers, and the PIM row region and
+   ``PIM_CTRL`` if PIM is used, before it sends requests.
+4. Requests may start once ``noc_req_ready`` is high.
+
 A core reset does not reset the HBM stack. After it, the block issues ``PREA``
 on every pseudo-channel before it raises ``noc_req_ready``, so the stack may keep
 its state across the reset. A register transfer pending at a core reset is
 acknowledged once, either with data read before the reset or after the core
-leaves reset.
+leaves reset. In ``scan_mode`` a low reset pin asserts its domain's reset at
+once, without the synchronizer, and release still takes three clock edges.
+
+Scan
+----
+
+The block has 16 chains between ``scan_in[n]`` and ``scan_out[n]``. Chains 0
+to 14 hold the core_clk flops and shift on core_clk, and chain 15 holds the
+register front end and shifts on cfg_clk. In the layout of release 1.0, chains
+0 to 14 hold 877 or 878 flops and chain 15 holds 69, and the own checks shifted
+256 bits through each of them on the final netlist ("Sixth whole sign-off").
+No chain ends on a flop that takes data from the other clock. Every
+flop passes its inverted output on, so a chain with an odd number of flops
+inverts. "Ontinyent-SCH pin table" gives each chain's length.
+
+For shift, ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 100 MHz.
+The scan inputs and outputs are budgeted 4 ns of the 10 ns period on each side,
+on their chain's clock. There is no capture mode in the sign-off set, so
+capture timing is not covered by the views.
 
 PHY lanes
 ---------
@@ -99,11 +325,20 @@ PHY lanes
 Each lane carries 72 bits and its forwarded clock. The lane bits change on the
 rising edge of the forwarded clock and the PHY captures them on the falling edge.
 Every bit switches within 45 ps of its lane's rising edge at the pins, at every
-corner. The four lanes' clocks may differ from one another by up to 120 ps, so the
-PHY must train each lane on its own over at least that range. Each pin is
-specified for a 10 fF load. The forwarded clocks run whenever the core is out of
-reset and are low while it is in reset, so the PHY must accept a stopped clock
-during a core reset.
+corner. Each pin is specified for a 10 fF load. The forwarded clocks run
+whenever the core is out of reset and are low while it is in reset, so the PHY
+must accept a stopped clock during a core reset.
+
+The four lanes' clocks may differ from one another by up to 120 ps, so the PHY
+must train each lane on its own over at least that range. On the layout of the
+sixth whole sign-off the worst bit lies 14.9 ps from its lane's edge and the
+lanes spread over 57.2 ps at SS ("Sixth whole sign-off"). The lane window
+report gives each lane's earliest and latest bit, its margin to 45 ps and the
+spread at SS, TT and FF. It also gives each forwarded clock's edge after
+core_clk at the pin, at the cell that drives the clock pin, which the PHY's
+training must cover across corners (about 159 ps at FF to 325 ps at SS on that
+layout). The duty cycle of the forwarded clocks, which sets the falling edge,
+was not measured.
 
 Port budgets
 ------------
@@ -134,7 +369,7 @@ Port budgets
    * - west
      - ``scan_*``
      - the chain's clock, in ``shift`` only
-     - none
+     - 4 ns each
 
 Delays count from the mean clock arrival at the block's registers. Every input
 is budgeted for a BUFx2 driver and every output for a 10 fF load. The
@@ -150,21 +385,36 @@ Pins and power
 
    * - Edge
      - Pins
+     - Layer
    * - north
      - request port, ``core_clk`` and ``core_rst_n``, at the centre
+     - M3
    * - south
      - four lanes, each under its channel with its forwarded clock in the middle
+     - M3
    * - east
-     - column reports and stall inputs
+     - column reports and stall inputs, one pseudo-channel after the other
+     - M4
    * - west
      - register port, ``cfg_clk``, ``cfg_rst_n`` and scan
+     - M4
 
-The die is 190.35 x 126.90 um, sized from the trial synthesis at a queue depth of
-12. The block routes signals on M1 to M7. The supply pins are vertical VDD and VSS
-straps on M9, 0.96 um wide with a pair every 5.76 um, and the chip grid must
-connect to every strap. The block's static drop is held to
-2.5% of the supply on each rail, measured from its M9 pins. The chip grid's own
-drop up to those pins adds to that and must be budgeted at chip level.
+"Ontinyent-SCH pin table" gives every pin's centre and width. The die is
+190.35 x 126.90 um, sized from the trial synthesis at a queue depth of 12. The
+block routes signals on M1 to M7.
+
+The supply pins are vertical straps on M9 that run the height of the core, 33
+for VDD and 32 for VSS, 0.96 um wide, with a VDD and VSS pair every 5.76 um. The
+chip grid must connect to every strap. The block's static drop is held to 2.5%
+of the supply (17.5 mV at 0.7 V) on each rail, measured from its M9 pins with
+ideal supplies there. On the layout of release 1.0 it is 1.51% on VDD and
+1.53% on VSS, 10.6 and 10.7 mV ("Sixth whole sign-off", and "Power grid: drop
+at the SRAMs and the M6 width rule" for the grid), so the block takes about 61%
+of its 2.5%. The analysis counts each SRAM's Liberty power and the
+specification's SRAM power together, so these figures are pessimistic. The chip
+grid's own drop up to the M9 pins adds to the block's and must be budgeted at
+chip level. The block draws 92.0 mW at TT on the testbench's workload run
+("Sixth whole sign-off").
 
 What the chip must guarantee
 ----------------------------
@@ -172,6 +422,13 @@ What the chip must guarantee
 The block does not check these, and its behaviour is not specified when one is
 broken.
 
+* Both clocks run while ``core_rst_n`` is low, cfg_clk runs while
+  ``cfg_rst_n`` is low, and each reset stays low for its minimum length.
+* Every M9 supply strap is connected, and the chip grid's drop to the M9 pins
+  is budgeted at chip level.
+* The chip constraints declare ``fwd_clk0`` to ``fwd_clk3`` as clocks generated
+  from core_clk at the instance's pins, and the PHY trains each lane over at
+  least 120 ps.
 * Outstanding requests on one pseudo-channel have unique transaction IDs, since
   the data path tells reports apart by ID alone.
 * Descriptors are sent in whole sets of four, one for each channel. A set is
