@@ -41,6 +41,7 @@ foreach lane {0 1 2 3} {
     set current [lsort -unique [dict values [dict get $now $lane]]]
     if {[llength $current] != 1} { error "lane $lane: the tables disagree on its present cells" }
     set current [lindex $current 0]
+    # Another pair replaces the present one only for more than 0.5 ps, so that timer noise moves no cell.
     set best $current
     dict for {pair by_corner} [dict get $slacks $lane] {
         if {[dict size $by_corner] != [llength $corners]} { error "lane $lane: $pair is missing a corner" }

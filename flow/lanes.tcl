@@ -127,8 +127,7 @@ dict for {lane flops} $lane_flops {
             lappend others [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
         }
         if {[llength $others]} {
-            set cell [insert_buffer -buffer_cell $LANE_SCAN_BUFFER -load_pins $others -buffer_name lane_scan \
-                -net_name lane_scan]
+            insert_buffer -buffer_cell $LANE_SCAN_BUFFER -load_pins $others -buffer_name lane_scan -net_name lane_scan
             incr isolated
         }
         $net setDoNotTouch 1
@@ -142,10 +141,7 @@ set core_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
 set summary {}
 foreach lane {0 1 2 3} {
     set port [$block findBTerm fwd_clk$lane]
-    set gate [[driver_of [$port getNet]] getInst]
-    while {![regexp {^ICG} [[$gate getMaster] getName]]} {
-        set gate [[driver_of [[$gate findITerm A] getNet]] getInst]
-    }
+    set gate [lindex [lane_clock_cells $block $lane] 0]
     set pin_box [$port getBBox]
     set port_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set place [list [ord::dbu_to_microns $port_x] [expr {$core_bottom + 1.0}]]

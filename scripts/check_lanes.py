@@ -93,7 +93,7 @@ def main():
         corner_rows = lane_rows(by_corner[corner], failures)
         rows += corner_rows
         for row in corner_rows:
-            low, high = min(row["rise_min"], row["fall_min"]), max(row["rise_max"], row["fall_max"])
+            low, high = earliest(row), latest(row)
             if low < -WINDOW_PS or high > WINDOW_PS:
                 failures.append(f"{corner}: lane {row['lane']} offsets {low:+.1f} to {high:+.1f} ps")
         clocks = [(row["clock_early"], row["clock_late"]) for row in corner_rows]
@@ -163,11 +163,11 @@ def main():
     # Summary
     print(f"{'corner':6} {'lane':>4} {'min':>7} {'max':>7} {'clock':>7}")
     for row in rows:
-        low, high = min(row["rise_min"], row["fall_min"]), max(row["rise_max"], row["fall_max"])
+        low, high = earliest(row), latest(row)
         print(f"{row['corner']:6} {row['lane']:>4} {low:7.1f} {high:7.1f} {row['clock_late']:7.1f}")
     for failure in failures[:12]:
         print(f"      {failure}")
-    worst = max((max(abs(min(r["rise_min"], r["fall_min"])), abs(max(r["rise_max"], r["fall_max"]))) for r in rows), default=float("nan"))
+    worst = max((max(abs(earliest(row)), abs(latest(row))) for row in rows), default=float("nan"))
     spread = max(spreads.values(), default=float("nan"))
     print(f"{'FAIL' if failures else 'PASS'}  lane windows: worst offset {worst:.1f} ps (limit {WINDOW_PS:g}), "
           f"spread {spread:.1f} ps (limit {SPREAD_PS:g}), {len(rows)} lanes and corners, report in {args.out}")
