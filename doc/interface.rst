@@ -463,6 +463,11 @@ ignores writes.
      - RO
      - 0
      - 31:0 count of completed descriptor sets
+   * - 0x014
+     - ``PIM_FORCED``
+     - RO, write clears
+     - 0
+     - 15:0 count of forced PIM windows, saturating (release 1.1)
    * - 0x100
      - ``T_RCD``
      - RW
@@ -567,6 +572,28 @@ ignores writes.
 A write to a deferred register takes effect, and is acknowledged, only once the
 intake, every queue and every descriptor queue are empty. A write to a timing
 register applies to commands that start their timers after it.
+
+Counters
+~~~~~~~~
+
+``MALFORMED`` and ``PIM_FORCED`` count events in the core domain. Each stops at
+0xFFFF and holds there until it is cleared, and a write with any data clears it.
+
+``PIM_FORCED`` counts window requests made as forced windows (see PIM windows).
+A request made while the intake and every queue of normal requests are empty
+is an idle window and is not counted, even where the force condition also holds
+in that cycle. Each window is requested once, so each forced window counts once.
+A request is counted in the core_clk cycle after the one in which it is made.
+Where that count and a clearing write are performed in the same cycle, the clear
+is applied first and the request is counted after it, so the register reads 1.
+No forced window is lost to a clear.
+
+``MALFORMED`` is counted two cycles after its transfer. Where that count and a
+clearing write are performed in the same cycle, the clear wins and the transfer
+is not counted.
+
+A core reset returns both counters to 0. A reset of the register port alone
+leaves them, and every other register, as they are.
 
 Ordering
 --------
