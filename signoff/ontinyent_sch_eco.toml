@@ -1,5 +1,5 @@
 # Ontinyent-SCH release 1.1 sign-off configuration: the PIM_FORCED ECO on the release 1.0 layout
-include = "signoff/ontinyent_sch.limits.toml"
+include = ["signoff/ontinyent_sch.limits.toml", "signoff/ontinyent_sch_eco.frozen.toml"]
 design = "eco/design.json"
 patience = 3
 
@@ -102,3 +102,21 @@ reason = "held steady from before the request level rises until the acknowledge 
 scheme = "qualified"
 from = ["u_csr.read_data_q"]
 reason = "held steady while the acknowledge level is high; the front end takes it only under the synchronized acknowledge"
+
+
+# Bounds of the ECO, derived from the patch's synthesis in the specification's section Release 1.1 ECO
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 500
+
+[[goal]]
+figure = "cells_removed"
+max = 170
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1400
