@@ -866,3 +866,77 @@ third whole sign-off run and the coverage run on it. A later change to the RTL
 needs a reason from a sign-off report, a review finding or a failing test, and
 its commit names that reason. From the freeze on, CI also runs the coverage
 check.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds one register, ``PIM_FORCED`` at 0x014, which counts the PIM
+windows that were requested as forced windows. Software reads it to see how
+often normal traffic is held back for PIM work, and tunes ``PIM_FORCE`` and
+``PIM_GAP`` from it. The interface document gives its rules under Registers.
+
+The change comes after release 1.0 was signed off, so it is made as a
+functional ECO on the signed-off database and not as an RTL change. The RTL in
+``rtl/``, the 1.0 testbench and the 1.0 flow scripts stay as they are, so that
+``make`` still rebuilds the release 1.0 database byte for byte. The RTL and
+testbench changes are patches in ``eco/``, which make applies to a copy in the
+build folder.
+
+In the RTL, ``sch_pim_window`` registers a pulse, ``forced_window``, in the
+cycle after a window request made while ``normal_empty`` is low, and
+``sch_csr`` counts it in a 16-bit saturating register that a write clears and
+that the read multiplexer returns at word address 0x005. The clear and a pulse
+in the same cycle leave 1, so no window is lost to a clear.
+
+The netlist patch follows from synthesis. The patched RTL goes through the
+release's synthesis script, and the registers whose next state differs from
+release 1.0 are found by proof: the release's synthesized netlist, patched with
+the cones found so far, is proved against the new synthesis register by
+register, and each failed round names further registers. Two rounds settle it.
+The 17 new flops (``pim_forced_q`` and ``forced_window_q``) and the 16 low bits
+of ``read_data_q`` take the cones of the new netlist. Their fan-in cones hold
+457 gates. In the synthesized netlist the sweep then removes 154 gates of the
+old read multiplexer that drive nothing, and in the 1.0 layout 158, because the
+layout had added buffers to those cones.
+
+On the layout, every cell of release 1.0 is locked and the new cells are placed
+in free sites next to their logic. Each new flop is a scan flop on the nearest
+core_clk leaf that clocks neither a lane nor a register file, and the 17 join
+chain 8 as one run, after the chain's flop nearest to them. Only the nets whose
+pins changed are routed again. Fill of release 1.0 keeps its names wherever no
+new cell displaced it. A repair on extracted wires runs only where the patch
+makes a miss. The lane stages of release 1.0 then measure the lanes again at
+SS, TT and FF, and change a lane's cells only where another choice centres its
+window better.
+
+The ECO has its own sign-off configuration, ``ontinyent_sch_eco``, with the
+same locked limits and a frozen table that starts from the release 1.0 final
+layout and keeps its ports, pins and their order, outline, placement and clock
+tree. The table lists each removed gate and each new clock sink by name. Its
+own bounds come from the patch's synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - cells moved
+     - 0
+     - every 1.0 cell is locked
+   * - cells added
+     - 500
+     - 474 cells of the synthesized patch (457 gates and 17 flops), and up to
+       26 repair buffers
+   * - cells removed
+     - 170
+     - 154 gates swept in the synthesized patch, and a tenth more for buffers
+       that the 1.0 layout put on those cones
+   * - nets rerouted
+     - 1,400
+     - 1,109 nets on the pins of added and removed cells in the synthesized
+       patch, and a quarter more for the clock, scan and repair nets and the
+       neighbours that the router moves
+
+Every target of release 1.0 holds on the ECO's layout, as the Targets section
+gives them.

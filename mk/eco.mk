@@ -3,6 +3,7 @@
 # make eco-src             the RTL and testbench of 1.0 with the patches of eco/ applied, in build/eco/src
 # make eco-frozen-table    the [frozen] table of the ECO's sign-off, written anew from the ECO build
 # make eco-frozen-check    the committed table against the ECO build
+# make own-checks-eco      the own checks on the ECO's layout and netlist, in build/eco/own
 
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
@@ -27,7 +28,7 @@ ECO_FINAL_NETLIST := $(ECO_FLOW)/final.v
 ECO_FINAL_GDS := $(ECO_FLOW)/final.gds
 ECO_FROZEN_TABLE := signoff/ontinyent_sch_eco.frozen.toml
 
-.PHONY: eco-src eco-frozen-table eco-frozen-check
+.PHONY: eco-src eco-frozen-table eco-frozen-check own-checks-eco
 
 # Patched copies
 # The copy is made afresh whenever a source or a patch changes, so that no file of an earlier copy survives.
@@ -47,3 +48,9 @@ eco-frozen-table: $(ECO_REPAIR_DEF)
 
 eco-frozen-check: $(ECO_REPAIR_DEF)
 	@python3 eco/frozen_except.py $(ECO_FROZEN_INPUTS) --out $(ECO_FROZEN_TABLE) --check
+
+# Own checks on the ECO's layout, its netlist, its scan chains and the patched RTL
+own-checks-eco: $(ECO_SRC)/applied
+	@$(MAKE) --no-print-directory own-checks OWN_DIR=$(ECO_DIR)/own OWN_DEF=$(ECO_FINAL_DEF) OWN_NETLIST=$(ECO_FINAL_NETLIST) \
+	    OWN_SPEF=$(ECO_FLOW)/final_CORNER.spef OWN_CHAINS=$(ECO_REPORTS)/scan_chains.txt \
+	    OWN_XCHECK_RTL="$(ECO_RTL_FILES) $(sort $(wildcard rtl/sim/*.sv))"
