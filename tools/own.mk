@@ -7,6 +7,7 @@ OWN_PIN := taskset -c $(OWN_CPUS)
 ASAP7_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 OWN_SIM_LIMIT ?= 1200
 OWN_SIM_ARGS ?=
+OWN_XCHECK_TB ?= tb/xcheck/xcheck_tb.sv
 
 # Timer, one corner and mode a session
 # $(1) corner, $(2) mode
@@ -52,7 +53,7 @@ $(OWN_XCHECK_DIR)/rtl.log: own-force
 	@mkdir -p $(OWN_XCHECK_DIR)
 	@rm -f $@
 	@echo "simulator: four-state reset run on the RTL"
-	@timeout $(OWN_SIM_LIMIT) $(OWN_PIN) poppy sim $(OWN_XCHECK_RTL) tb/xcheck/xcheck_tb.sv --top xcheck_tb --timescale 1ns/1ps --threads 4 \
+	@timeout $(OWN_SIM_LIMIT) $(OWN_PIN) poppy sim $(OWN_XCHECK_RTL) $(OWN_XCHECK_TB) --top xcheck_tb --timescale 1ns/1ps --threads 4 \
 	    --cache $(OWN_XCHECK_DIR)/cache-rtl $(OWN_SIM_ARGS) > $@.tmp 2>&1; \
 	    echo "exit status $$?" >> $@.tmp; mv $@.tmp $@
 
@@ -62,6 +63,6 @@ $(OWN_XCHECK_DIR)/netlist.log: $(OWN_CELLS)/cells.f own-force
 	@rm -f $@
 	@echo "simulator: four-state reset run on $(notdir $(OWN_NETLIST))"
 	@timeout $(OWN_SIM_LIMIT) $(OWN_PIN) poppy sim -f $(OWN_CELLS)/cells.f rtl/sim/fakeregfile_32x46.sv rtl/sim/fakeregfile_128x64.sv \
-	    $(OWN_NETLIST) tb/xcheck/xcheck_tb.sv --top xcheck_tb -nospecify --timescale 1ns/1ps --threads 4 \
+	    $(OWN_NETLIST) $(OWN_XCHECK_TB) --top xcheck_tb -nospecify --timescale 1ns/1ps --threads 4 \
 	    --cache $(OWN_XCHECK_DIR)/cache-netlist $(OWN_SIM_ARGS) > $@.tmp 2>&1; \
 	    echo "exit status $$?" >> $@.tmp; mv $@.tmp $@
