@@ -441,8 +441,8 @@ ignores writes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5343_0001
-     -
+     - 0x5343_0002
+     - 31:0 block and release (0x5343_0001 in release 1.0)
    * - 0x004
      - ``STATUS``
      - RO
@@ -583,17 +583,30 @@ Counters
 A request made while the intake and every queue of normal requests are empty
 is an idle window and is not counted, even where the force condition also holds
 in that cycle. Each window is requested once, so each forced window counts once.
+
+The request judges emptiness from registered state, as the idle-window rule of
+release 1.0 does. A transfer taken at a rising edge, of any kind (a PIM
+descriptor or a reserved transfer too), makes the intake non-empty for requests
+made from the cycle after that edge on. A queue counts as empty once its last
+entry is freed, a cycle or two after the grant of its last column command and
+before that command is at the lane pins. The request's cycle cannot be seen at the ports,
+so a window requested within a few cycles of the first transfer after an idle
+spell, or of the last column grant before one, may be counted either way.
+
 A request is counted in the core_clk cycle after the one in which it is made.
 Where that count and a clearing write are performed in the same cycle, the clear
 is applied first and the request is counted after it, so the register reads 1.
-No forced window is lost to a clear.
+A clear never loses a request that meets it. Windows counted between a read of
+the register and a later clearing write are lost with the clear, so software
+that must see every window reads the count and subtracts, rather than clearing.
 
 ``MALFORMED`` is counted two cycles after its transfer. Where that count and a
 clearing write are performed in the same cycle, the clear wins and the transfer
 is not counted.
 
 A core reset returns both counters to 0. A reset of the register port alone
-leaves them, and every other register, as they are.
+leaves them, and every other register, as they are, except that a clearing
+write under way when the port is reset may or may not take effect (see Resets).
 
 Ordering
 --------

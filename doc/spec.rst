@@ -882,7 +882,8 @@ functional ECO on the signed-off database and not as an RTL change. The RTL in
 testbench changes are patches in ``eco/``, which make applies to a copy in the
 build folder.
 
-In the RTL, ``sch_pim_window`` registers a pulse, ``forced_window``, in the
+The ``ID`` register reads 0x5343_0002, so that software can tell the releases
+apart. In the RTL, ``sch_pim_window`` registers a pulse, ``forced_window``, in the
 cycle after a window request made while ``normal_empty`` is low, and
 ``sch_csr`` counts it in a 16-bit saturating register that a write clears and
 that the read multiplexer returns at word address 0x005. The clear and a pulse
@@ -902,18 +903,24 @@ layout had added buffers to those cones.
 On the layout, every cell of release 1.0 is locked and the new cells are placed
 in free sites next to their logic. Each new flop is a scan flop on the nearest
 core_clk leaf that clocks neither a lane nor a register file, and the 17 join
-chain 8 as one run, after the chain's flop nearest to them. Only the nets whose
-pins changed are routed again. Fill of release 1.0 keeps its names wherever no
+chain 8 as one run, after the chain's flop nearest to them. Chain 8 then holds
+894 flops against 877 or 878 in the other core_clk chains, which lengthens a
+full shift by 1.9%. Spreading the run over several chains would have cost long
+scan wires across the block for less than a 2% gain. Only the nets whose pins
+changed are routed again. Fill of release 1.0 keeps its names wherever no
 new cell displaced it. A repair on extracted wires runs only where the patch
 makes a miss. The lane stages of release 1.0 then measure the lanes again at
 SS, TT and FF, and change a lane's cells only where another choice centres its
-window better.
+window better. Such a change would swap cells of the clock tree, and the frozen
+table would then have to list them. In the ECO's build no lane changed.
 
 The ECO has its own sign-off configuration, ``ontinyent_sch_eco``, with the
 same locked limits and a frozen table that starts from the release 1.0 final
 layout and keeps its ports, pins and their order, outline, placement and clock
-tree. The table lists each removed gate and each new clock sink by name. Its
-own bounds come from the patch's synthesis:
+tree. The table lists each removed gate and each new clock sink by name. Fill
+is neither counted nor listed, because the sign-off's frozen figures leave fill
+cells out. The ECO displaces 1,700 fill cells of release 1.0 and adds 871 in the
+gaps, all under names of their own. The bounds come from the patch's synthesis:
 
 .. list-table::
    :header-rows: 1

@@ -44,6 +44,15 @@
    localparam logic [13:0] ADDR_T_RCD = 14'h040;
    localparam logic [13:0] ADDR_T_RP = 14'h041;
    localparam logic [13:0] ADDR_T_RAS = 14'h042;
+@@ -59,7 +61,7 @@
+   localparam logic [13:0] ADDR_PIM_FORCE = 14'h083;
+   localparam logic [13:0] ADDR_PIM_GAP = 14'h084;
+ 
+-  localparam logic [31:0] ID_VALUE = 32'h5343_0001;
++  localparam logic [31:0] ID_VALUE = 32'h5343_0002;
+ 
+   typedef enum logic [1:0] {
+     IDLE,
 @@ -163,6 +165,7 @@
    logic [15:0] force_q;
    logic [15:0] gap_q;

@@ -7,7 +7,7 @@
 
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+ECO_PATCHES := eco/rtl.patch eco/xcheck.patch $(wildcard eco/tb.patch)
 ECO_SOURCES := $(sort $(wildcard rtl/*.sv rtl/sim/*.sv tb/*.sv tb/*.svh tb/*.txt tb/*/*.sv))
 ECO_RTL_FILES := $(ECO_SRC)/rtl/sch_pkg.sv \
     $(addprefix $(ECO_SRC)/,$(filter-out rtl/sch_pkg.sv,$(sort $(wildcard rtl/*.sv))))
@@ -53,4 +53,4 @@ eco-frozen-check: $(ECO_REPAIR_DEF)
 own-checks-eco: $(ECO_SRC)/applied
 	@$(MAKE) --no-print-directory own-checks OWN_DIR=$(ECO_DIR)/own OWN_DEF=$(ECO_FINAL_DEF) OWN_NETLIST=$(ECO_FINAL_NETLIST) \
 	    OWN_SPEF=$(ECO_FLOW)/final_CORNER.spef OWN_CHAINS=$(ECO_REPORTS)/scan_chains.txt \
-	    OWN_XCHECK_RTL="$(ECO_RTL_FILES) $(sort $(wildcard rtl/sim/*.sv))"
+	    OWN_XCHECK_RTL="$(ECO_RTL_FILES) $(sort $(wildcard rtl/sim/*.sv))" OWN_XCHECK_TB=$(ECO_SRC)/tb/xcheck/xcheck_tb.sv
