@@ -24,7 +24,7 @@ ECO_EQUIV := $(abspath $(realpath $(BUILD)))/eco/equiv
 ECO_EQUIV_LIB_ARGS = $(foreach lib,$(EQUIV_LIBS),--lib $(lib))
 eco-patch: $(ECO_EDITS)
 $(ECO_CHANGED): $(ECO_SYNTH) $(SYNTH_NETLIST) eco/netlist.py eco/netlist_patch.py eco/changed_registers.py
-	$(call if_changed,,rm -rf $(ECO_EQUIV) && mkdir -p $(ECO_EQUIV)/inputs $(ECO_PATCH_DIR) && : > $@.tmp \
+	$(call if_changed,,rm -rf $(ECO_EQUIV) $@ && mkdir -p $(ECO_EQUIV)/inputs $(ECO_PATCH_DIR) && : > $@.tmp \
 	    && cp $(ECO_SYNTH) $(ECO_EQUIV)/inputs/new.v && for round in $$(seq $(ECO_ROUNDS)); do \
 	        python3 eco/netlist_patch.py --new $(ECO_SYNTH) --base $(SYNTH_NETLIST) --changed $@.tmp \
 	            --verilog $(ECO_EQUIV)/inputs/patched.v --summary $(ECO_PATCH_DIR)/synth_summary.txt || exit 1; \
@@ -33,8 +33,8 @@ $(ECO_CHANGED): $(ECO_SYNTH) $(SYNTH_NETLIST) eco/netlist.py eco/netlist_patch.p
 	            --report round$$round.json --log round$$round.log > round$$round.txt 2>&1); \
 	        grep -A3 -E '^(EQUIVALENT|NOT-EQUIVALENT|INCONCLUSIVE)' $(ECO_EQUIV)/round$$round.txt; \
 	        python3 eco/changed_registers.py $(ECO_EQUIV)/round$$round.json $@.tmp; status=$$?; \
-	        if [ $$status = 0 ]; then mv $@.tmp $@; exit 0; elif [ $$status != 3 ]; then exit 1; fi; \
-	    done; echo "no proof after $(ECO_ROUNDS) rounds"; exit 1)
+	        if [ $$status = 0 ]; then mv $@.tmp $@; break; elif [ $$status != 3 ]; then break; fi; \
+	    done; test -f $@ && test ! -f $@.tmp || { echo "no proof after $(ECO_ROUNDS) rounds"; false; })
 
 # Edits of the release database, from its final netlist
 $(ECO_EDITS): $(ECO_CHANGED) $(ECO_SYNTH) $(FINAL_NETLIST) eco/netlist.py eco/netlist_patch.py
