@@ -896,7 +896,7 @@ the cones found so far, is proved against the new synthesis register by
 register, and each failed round names further registers. Two rounds settle it.
 The 17 new flops (``pim_forced_q`` and ``forced_window_q``) and the 16 low bits
 of ``read_data_q`` take the cones of the new netlist. Their fan-in cones hold
-457 gates. In the synthesized netlist the sweep then removes 154 gates of the
+407 gates. In the synthesized netlist the sweep then removes 154 gates of the
 old read multiplexer that drive nothing, and in the 1.0 layout 158, because the
 layout had added buffers to those cones.
 
@@ -919,8 +919,8 @@ same locked limits and a frozen table that starts from the release 1.0 final
 layout and keeps its ports, pins and their order, outline, placement and clock
 tree. The table lists each removed gate and each new clock sink by name. Fill
 is neither counted nor listed, because the sign-off's frozen figures leave fill
-cells out. The ECO displaces 1,700 fill cells of release 1.0 and adds 871 in the
-gaps, all under names of their own. The bounds come from the patch's synthesis:
+cells out. In the ECO's build, 1,663 fill cells of release 1.0 made way and 892
+new ones fill the gaps, under names of their own. The bounds come from the patch's synthesis:
 
 .. list-table::
    :header-rows: 1
@@ -932,16 +932,16 @@ gaps, all under names of their own. The bounds come from the patch's synthesis:
      - 0
      - every 1.0 cell is locked
    * - cells added
-     - 500
-     - 474 cells of the synthesized patch (457 gates and 17 flops), and up to
+     - 450
+     - 424 cells of the synthesized patch (407 gates and 17 flops), and up to
        26 repair buffers
    * - cells removed
      - 170
      - 154 gates swept in the synthesized patch, and a tenth more for buffers
        that the 1.0 layout put on those cones
    * - nets rerouted
-     - 1,400
-     - 1,109 nets on the pins of added and removed cells in the synthesized
+     - 1,330
+     - 1,059 nets on the pins of added and removed cells in the synthesized
        patch, and a quarter more for the clock, scan and repair nets and the
        neighbours that the router moves
 

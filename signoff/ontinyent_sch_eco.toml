@@ -111,7 +111,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 500
+max = 450
 
 [[goal]]
 figure = "cells_removed"
@@ -119,4 +119,4 @@ max = 170
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1400
+max = 1330
