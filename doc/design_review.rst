@@ -3,7 +3,9 @@ Ontinyent-SCH design review
 
 The plan was reviewed before design work began, by working concrete cases
 through it and recomputing its budgets. A second review followed the first fixes
-(rows R2-1 to R2-6). Every fix below is part of the specification. Testbench run
+(rows R2-1 to R2-6), and the plan of the release 1.1 ECO, which adds
+``PIM_FORCED``, was reviewed the same way (rows E-1 to E-7). Every fix below is
+part of the specification. Testbench run
 names are those of the testbench, and the Murphi models are the two described
 under Ordering in the specification.
 
@@ -213,3 +215,54 @@ under Ordering in the specification.
      - Assertion is synchronized by three flops in ``sch_reset_sync``, and the
        minimum reset lengths include those cycles.
      - testbench run ``resets``, four-state simulation
+   * - E-1
+     - The window request reads ``normal_empty`` a cycle late. A read taken in
+       the cycle before the waits are met leaves the window uncounted, a window
+       requested just after the last queue empties is counted, and a reserved
+       transfer makes an idle window a forced one. The document did not say so.
+     - serious
+     - The interface states that emptiness is judged from registered state, that
+       a transfer of any kind makes the intake non-empty from the next cycle,
+       and that a window within a few cycles of those edges may count either way.
+     - testbench runs ``pim`` and ``idle_activate`` (bounds per window), proof
+       ``window`` of ``make eco-formal``
+   * - E-2
+     - The ECO displaces about 1,700 fill cells and adds about 900, which neither
+       the frozen table nor the bounds on cells added and removed count.
+     - serious
+     - The specification states that the sign-off's frozen figures leave fill
+       out, and the ECO keeps the names of the fill it does not displace.
+     - ECO sign-off, checks ``frozen`` and ``goals``
+   * - E-3
+     - The lane stages may swap a lane's clock gate or delay cell, which the
+       frozen table does not list.
+     - minor
+     - The specification states that such a swap must be listed. In the ECO's
+       build no lane changed.
+     - ECO sign-off, check ``frozen`` (clock tree)
+   * - E-4
+     - Chain 8 grows to 894 flops against 877 or 878 in the other chains, which
+       lengthens a full shift by 1.9%.
+     - minor
+     - Accepted, and stated in the specification, because spreading the run
+       would need long scan wires.
+     - own scan shift check on the ECO's netlist
+   * - E-5
+     - A port reset during a clearing write may still clear the count, against
+       the statement that a port reset leaves the counters as they are.
+     - minor
+     - The interface states the exception.
+     - documented, no test
+   * - E-6
+     - Windows counted between a read and a later clear are lost, so software
+       cannot rely on "no window is lost to a clear".
+     - minor
+     - The interface limits the guarantee to a request that meets the clear,
+       and advises reading and subtracting.
+     - documented, no test
+   * - E-7
+     - ``ID`` still reads 0x5343_0001, so software cannot tell release 1.1 from
+       1.0, where 0x014 reads zero.
+     - minor
+     - ``ID`` reads 0x5343_0002 in release 1.1.
+     - testbench run ``registers``, own four-state runs
