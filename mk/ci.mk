@@ -2,14 +2,23 @@
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_CORES ?= 8
+CI_HALF_CORES ?= 7
 
-.PHONY: test test-bench test-early test-floorplan
+.PHONY: test test-benches test-bench test-bench-eco test-early test-floorplan
 
-test: test-bench model-test formal ci-flow ci-equiv test-early test-floorplan
+test: test-benches model-test formal eco-formal ci-flow ci-equiv test-early test-floorplan
+
+# The bench checks of both releases run side by side, each on half the cores, since mutants take most of CI's time.
+test-benches: eco-src
+	$(MAKE) --no-print-directory -j 2 test-bench test-bench-eco CI_CORES=$(CI_HALF_CORES)
 
 # Lock, design rules, every bench run on the RTL, mutants, and coverage since the RTL freeze
 test-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
+
+# The same checks of release 1.1, on the patched RTL and testbench
+test-bench-eco: eco-src
+	signoff run signoff/$(TOP)_eco.toml -j $(CI_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench_eco
 
 # Constraints and taps on the placed layout
 test-early: ci-flow
