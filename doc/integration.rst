@@ -138,6 +138,100 @@ The model has no power or leakage figures.
      -
      - minimum and maximum clock tree path, minimum period, minimum pulse width
 
+The model carries the block's on-chip variation, 5% early and late, in its
+clock-to-output and combinational arcs as well as in its setup, hold and pulse
+width checks. The chip must therefore not derate the instance again, and should
+set the instance's cell delay derates to 1.0. The timer's model writer leaves
+the derates out of the delay arcs, so ``make views`` scales the delay tables by
+the late derate in the late group and by the early derate in the early group.
+The clock tree path arcs are left without derates, as the table under Clocks
+gives them.
+
+Each clock's minimum period is the period less the worst register to register
+setup slack that the same timer session finds at that corner, the register
+files included. The writer's own figure was the constraint's period at SS and
+matched no path at TT and FF ("Liberty views against the sign-off timer").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Minimum period
+     - SS
+     - TT
+     - FF
+   * - core_clk
+     - 1,076.07 ps
+     - 760.60 ps
+     - 600.83 ps
+   * - cfg_clk
+     - 717.91 ps
+     - 530.80 ps
+     - 427.51 ps
+
+These figures are for the layout of release 1.0. From the sign-off timer's own
+paths core_clk would need 1,058.59 ps at SS, 17.5 ps less, because the views
+read the layout's own extraction, which holds about 10% more wire capacitance
+than the sign-off run's. A chip timer that checks the minimum period is
+therefore that much conservative.
+
+The port figures of the model were compared port by port with those of the
+sixth whole sign-off run, with the run's BUFx2 drivers and 10 fF loads and with
+every figure counted from the clock edge at the driver's input. The table gives
+model less sign-off over every port of an interface at SS, TT and FF. A
+positive difference is pessimistic for late outputs and for setup and hold
+times, and a negative one for early outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Late output
+     - Early output
+     - Setup
+     - Hold
+   * - north (``noc_*``)
+     - -0.7 to -0.3 ps
+     - -0.9 to -0.1 ps
+     - -1.3 to +4.0 ps
+     - -4.8 to -0.3 ps
+   * - east (``dp_*``), 12 tag bits aside
+     - -8.2 to +6.9 ps
+     - -5.7 to +6.3 ps
+     - -1.9 to +10.2 ps
+     - -13.0 to +1.3 ps
+   * - west (``csr_*``)
+     - -1.4 to +11.2 ps
+     - +0.1 to +12.5 ps
+     - -1.1 to +3.4 ps
+     - -3.3 to +0.3 ps
+   * - south (``lane*_cmd``)
+     - -2.6 to -1.3 ps
+     - -1.8 to -1.0 ps
+     -
+     -
+   * - scan (``scan_*``)
+     - -4.8 to +3.0 ps
+     - -4.1 to +2.6 ps
+     - -1.5 to +9.3 ps
+     - -11.3 to +0.7 ps
+
+The remaining differences come from the extraction. With the sign-off run's
+own parasitics the same comparison at SS agreed within 3.7 ps on the four
+interfaces. Where the model is the optimistic one, the chip should allow 13 ps
+at SS and 9 ps at FF, most of it on the hold of ``dp_col_stall`` and the scan
+inputs and on the earliest change of ``csr_rdata``. The resets were not
+compared, since the constraints bound them by ``set_max_delay`` and the model
+gives them setup arcs.
+
+Twelve bits of ``dp_col_tag`` (16, 33, 48, 49, 66, 80, 82, 97, 98 and 112 to
+114) are driven inside the block from the net of their pseudo-channel's
+``dp_col_valid`` pin, and the model marks each pair with ``same_signal``. The
+writer times these bits with the valid pin at its largest load (92 fF) in the
+late group and unloaded in the early group. Their late arcs therefore lie 118 to
+415 ps above sign-off, and their early arcs up to 51 ps below it. Against the
+500 ps budget a chip timer will find them about 80 ps late at SS. They must be
+judged from sign-off, where the latest of them reaches its pin at 562.9 ps at SS.
+
 Every data port is registered at the pins (see Pipeline in "Ontinyent-SCH
 specification"), and a timer query on the layout of the fourth whole sign-off
 found no path from an input or to an output through an SRAM pin. The RTL has
@@ -145,11 +239,8 @@ not changed since, so the port arcs do not rest
 on the SRAMs' typical-only view. What does rest on it, and is an estimate, is
 the following.
 
-* The minimum period of core_clk, which covers the internal paths, the SRAM
-  read paths among them. At SS it is 1,111.10 ps against the period of
-  1,111.1 ps, so a chip timer that checks it finds almost no slack. We did not
-  trace which path sets it. The block's own setup slack at SS is +29.0 ps
-  ("Sixth whole sign-off").
+* The minimum period of core_clk, which covers the paths into and out of the
+  register files as well.
 * The latest core_clk sink at SS, which is the read clock pin of a descriptor
   SRAM, so the insertion delay at SS is an estimate too.
 * The drop figures under Pins and power, which count the SRAMs' Liberty power
@@ -158,18 +249,22 @@ the following.
 Note that at FF the timer reads two versions of the kit's simple-gate RVT
 library (``211120`` and ``250407``), as the session logs of the fast model and
 of the lane window run state. It takes pins and functions from the first and
-delays from the last, so the FF figures of those 56 cells rest on the
-``250407`` tables.
+delays from the last. The two files hold the same tables, so no figure depends
+on which one is read.
 
 The lane outputs and the forwarded clocks both hang off core_clk in the model,
 the lane bits as clock-to-output arcs and each ``fwd_clkN`` as a combinational
 arc. The model has no generated clocks and leaves out the lane multicycle
 paths, since the timer drops exceptions with ``-to``. A chip timer that takes
 the window from the model therefore sees no shared path between a lane and its
-clock and gives no credit for it. The chip must declare each ``fwd_clkN`` pin of
-the instance as a clock generated from core_clk, and must take the window itself
-from the lane window report, which times every bit against its clock at the pins
-with that credit. We did not time the lanes through the model at chip level.
+clock and gives no credit for it. Timed through the model with each
+``fwd_clkN`` declared as a generated clock and the lane multicycle paths
+applied, the worst lane has -6.6 ps of setup slack
+at SS and +17.8 ps of hold slack at FF, against +29.0 and +37.6 ps at sign-off
+("Liberty views against the sign-off timer"). The chip must declare each
+``fwd_clkN`` pin of the instance as a clock generated from core_clk, and must
+take the window itself from the lane window report, which times every bit
+against its clock at the pins with that credit.
 
 Other views
 ~~~~~~~~~~~
