@@ -1,0 +1,143 @@
+DRC draws on the release layouts
+================================
+
+Each sign-off run checks the kit's DRC deck on 52 of the die's 260 windows, and
+``--seed N`` draws another 52. Release 1.0 was signed off on the default draw
+alone, so we ran four more draws on the release layout, ran the default draw
+once more beside them, and counted the windows that the five checked together.
+
+Release 1.0
+-----------
+
+The layout is ``build/flow/final.def`` (sha256 ``8f5ffc0f41b0...``) and
+``build/flow/final.gds`` (sha256 ``ef7450bd2f02...``), judged with
+``signoff/ontinyent_sch.toml``. Each draw was a run of the drc check alone, on
+three cores::
+
+    signoff run signoff/ontinyent_sch.toml --only drc --seed N -j 3 --out build/signoff/drc_1_0_seedN
+
+The default draw went to ``build/signoff/drc_1_0_seed_default`` with no
+``--seed``. Both checksums were taken before and after every draw and never
+changed, and each run's report names the same two among its inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Seed
+     - Folder under build/signoff
+     - Windows
+     - Markers beyond the stock rules
+     - Stock markers
+     - drc check
+     - DRC time
+   * - 1.0
+     - default
+     - ``drc_1_0_seed_default``
+     - 52
+     - 0
+     - 23,847
+     - PASS
+     - 944 s
+   * - 1.0
+     - 2
+     - ``drc_1_0_seed2``
+     - 52
+     - 0
+     - 24,429
+     - PASS
+     - 2,309 s
+   * - 1.0
+     - 3
+     - ``drc_1_0_seed3``
+     - 52
+     - 0
+     - 24,600
+     - PASS
+     - 2,158 s
+   * - 1.0
+     - 4
+     - ``drc_1_0_seed4``
+     - 52
+     - 0
+     - 26,672
+     - PASS
+     - 1,219 s
+   * - 1.0
+     - 5
+     - ``drc_1_0_seed5``
+     - 52
+     - 0
+     - 24,944
+     - PASS
+     - 1,092 s
+
+Every draw passed all three items of the check, and each run ended with
+SIGNOFF PARTIAL, as any run with ``--only`` does. No wire, via, pin or cell of
+the database differs from the GDS, and the deck found no marker outside the
+rules that stock blocks break too. Seeds 2 and 3 ran side by side on the same
+three cores, which other jobs shared as well, so their times are about twice
+those of the others.
+
+Windows checked
+---------------
+
+No file of a run names its windows. The ``windowN.gds`` files are numbered in
+the order of the draw, and their logs, command lines and marker databases hold
+no box. Each window GDS holds the die boundary and the shapes that reach 0.6 um
+past one window's edges, with whole cells that cross them, so the window can be
+read from where its shapes stop. ``scripts/drc_windows.py`` does this on a grid
+of 20 columns of 9.52 um by 13 rows of 9.76 um, which gives the 260 windows of
+the check's note. It fails when a run's report or window file cannot be read,
+when the number of window files differs from the note, or when a window fits no
+single grid position, and it checks that a window drawn twice on one layout
+holds the same shapes both times. On the missing release-run folder it stops
+with ``FAIL  drc windows: build/signoff/full6: cannot read report.json``.
+
+The five draws on the release layout checked 163 distinct windows of 260, and
+97 stay unchecked. From ``python3 scripts/drc_windows.py --map`` on the five
+folders above, row 0 at the south edge, column 0 at the west edge, with the
+number of draws that checked each window::
+
+    layout ef7450bd2f02: 163 of 260 windows checked by 5 draws, 97 unchecked
+      row  columns 0 to 19, draws per window, . unchecked
+       12  .1....1..22..1.2.11.
+       11  2..2.....11..21.21.2
+       10  1.2....113112.21.3..
+        9  .21111121...3.31.1.1
+        8  1123121.1.2.121..3..
+        7  1..122.2.22212..212.
+        6  .11112.1.1.1231.1.1.
+        5  2.11121.1.12.123222.
+        4  .1321.12323232112...
+        3  3.3314.1.3.2112..313
+        2  11.1131.1.11.11.1111
+        1  131..212.132.2...3..
+        0  ..211111.1111....122
+
+Release 1.1
+-----------
+
+The draws on the release 1.1 layout (``build/eco/flow/final.def`` and
+``final.gds``, judged with ``signoff/ontinyent_sch_eco.toml``) have not been
+run yet. Their rows and window count go here.
+
+Not checked
+-----------
+
+* The 97 windows marked with a dot above were not checked by any draw on the
+  release layout.
+* The release run's own folder was no longer on disk, so neither its draw nor
+  its input checksums could be read. The DEF checksum equals the fingerprint
+  of the release layout in the pin table, but the GDS bytes were not compared
+  with those of the release run. The gds items of each draw above found the
+  GDS equal to the database.
+* The rerun of the default draw stands in for the release run's draw, but no
+  file shows that the two checked the same windows. The draw depends in part
+  on the layout: the default draw on the fourth run's layout shares 48 of its
+  52 windows with the rerun here, and seed 2 on that layout and on the release
+  layout share 46.
+* The four earlier draws (``build/signoff/drc_seed2`` to ``drc_seed5``) judged
+  the fourth run's layout and are not counted here.
+* The window positions are read from the shapes in each window file, not from
+  the check's own output.
