@@ -42,9 +42,10 @@ def read_report(folder):
     notes = [match for match in notes if match]
     if len(notes) != 1:
         raise WindowError(f"{folder}: the drc check has no note of its windows")
-    gds = report.get("inputs", {}).get("build/flow/final.gds")
-    if gds is None:
-        raise WindowError(f"{folder}: report.json names no build/flow/final.gds among its inputs")
+    layouts = [digest for name, digest in report.get("inputs", {}).items() if name.endswith(".gds")]
+    if len(layouts) != 1:
+        raise WindowError(f"{folder}: report.json names {len(layouts)} GDS files among its inputs, not one")
+    gds = layouts[0]
 
     figures = drc.get("figures", {})
     return {
