@@ -54,3 +54,8 @@ own-checks-eco: $(ECO_SRC)/applied
 	@$(MAKE) --no-print-directory own-checks OWN_DIR=$(ECO_DIR)/own OWN_DEF=$(ECO_FINAL_DEF) OWN_NETLIST=$(ECO_FINAL_NETLIST) \
 	    OWN_SPEF=$(ECO_FLOW)/final_CORNER.spef OWN_CHAINS=$(ECO_REPORTS)/scan_chains.txt \
 	    OWN_XCHECK_RTL="$(ECO_RTL_FILES) $(sort $(wildcard rtl/sim/*.sv))" OWN_XCHECK_TB=$(ECO_SRC)/tb/xcheck/xcheck_tb.sv
+
+# Layout picture of release 1.1
+.PHONY: eco-picture
+eco-picture: $(ECO_FINAL_GDS) $(ECO_FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) python3 flow/picture.py $(ECO_FINAL_GDS) $(LAYOUT_PICTURE) --def $(ECO_FINAL_DEF)
