@@ -10,11 +10,64 @@ notes cover what chip integration must provide and may rely on. The bit maps and
 registers are in "Ontinyent-SCH interface", and the design and its budgets in
 "Ontinyent-SCH specification".
 
-Figures measured on the layout name the run record that gave them. Today that
-is the layout of release 1.0, which the sixth whole sign-off judged and the
-release run rebuilt unchanged ("Release 1.0"). Pin positions, supply straps and scan chains are
-generated with the views from the same final database and are given in
-"Ontinyent-SCH pin table".
+Figures measured on the layout name the run record that gave them. Most come
+from the layout of release 1.0, which the sixth whole sign-off judged and the
+release run rebuilt unchanged ("Release 1.0"). Release 1.1 changes that layout
+by a functional ECO, and the next section gives what moved. Pin positions,
+supply straps and scan chains are generated with the views from the same final
+database and are given in "Ontinyent-SCH pin table".
+
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only register ``PIM_FORCED`` at 0x014, and ``ID``
+reads 0x5343_0002 in place of 0x5343_0001. The rest of the register map and
+every port, pin, pin position, the outline, the supply straps and the format of
+every view are as in release 1.0. The change was made as an ECO on the release
+1.0 database, so no cell of release 1.0 moved. It added 424 cells and removed 158
+("Release 1.1 ECO").
+
+The figures that moved, from the ECO's sign-off runs against the sixth whole
+sign-off of release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - placed cells
+     - 92,319
+     - 92,585
+   * - registers
+     - 13,236
+     - 13,253
+   * - setup slack, shift mode, SS
+     - +200.3 ps
+     - +162.2 ps
+   * - hold slack, FF
+     - +8.0 ps
+     - +8.0 ps
+   * - core_clk arrival at SS (sign-off)
+     - 241.4 ps
+     - 242.0 ps
+   * - longest scan chain
+     - 878 flops
+     - 894 flops (chain 8)
+   * - wire length
+     - 567,462 um
+     - 573,140 um
+   * - power at TT, workload run
+     - 92.0 mW
+     - 92.0 mW
+
+Setup in functional mode (+29.0 ps, a lane), hold, the lane windows, the static
+drop and every port budget are unchanged to within 0.1 ps or 0.01%. Shift-mode
+setup fell because the new flops' reset logic loads the core reset tree, whose
+scan-mode bypass is the worst shift path. Chain 8 takes the 17 new flops, so a
+full shift is 16 cycles longer. The hand-off views of release 1.1 come from the
+ECO's final database (``make``), and those of release 1.0 still build with
+``make views RELEASE=1.0``.
 
 Views
 -----

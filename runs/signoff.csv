@@ -15,3 +15,19 @@ ontinyent_sch,setup_slack_ns,0.028999
 ontinyent_sch,synth_cells,83124
 ontinyent_sch,timed_endpoints,54724
 ontinyent_sch,wire_length_um,567462
+ontinyent_sch_eco,bench_column_commands_per_kcycle,8000
+ontinyent_sch_eco,bench_idle_activate_cycles,4
+ontinyent_sch_eco,cell_area_um2,12544.6
+ontinyent_sch_eco,core_area_um2,23474.8
+ontinyent_sch_eco,die_area_um2,24155.4
+ontinyent_sch_eco,excepted_endpoints,13628
+ontinyent_sch_eco,exceptions,18
+ontinyent_sch_eco,hold_slack_ns,0.007956
+ontinyent_sch_eco,max_delays_ns,1.1
+ontinyent_sch_eco,multicycles,-1
+ontinyent_sch_eco,period_ns,1.1111
+ontinyent_sch_eco,power_mw,91.999
+ontinyent_sch_eco,setup_slack_ns,0.028999
+ontinyent_sch_eco,synth_cells,83173
+ontinyent_sch_eco,timed_endpoints,54793
+ontinyent_sch_eco,wire_length_um,573140
