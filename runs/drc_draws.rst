@@ -118,9 +118,108 @@ number of draws that checked each window::
 Release 1.1
 -----------
 
-The draws on the release 1.1 layout (``build/eco/flow/final.def`` and
-``final.gds``, judged with ``signoff/ontinyent_sch_eco.toml``) have not been
-run yet. Their rows and window count go here.
+The layout is ``build/eco/flow/final.def`` (sha256 ``44fb5eecf30b...``) and
+``build/eco/flow/final.gds`` (sha256 ``9567413e2d1c...``), judged with
+``signoff/ontinyent_sch_eco.toml``. The default draw is that of the ECO
+configuration's whole run, and six more draws ran on the drc check alone, two
+at a time on three cores each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Seed
+     - Folder under build/signoff
+     - Windows
+     - Markers beyond the stock rules
+     - Stock markers
+     - drc check
+     - DRC time
+   * - 1.1
+     - default
+     - ``eco_record``
+     - 52
+     - 0
+     - 23,884
+     - PASS
+     - in the whole run
+   * - 1.1
+     - 2
+     - ``drc_1_1_seed2``
+     - 52
+     - 0
+     - 24,496
+     - PASS
+     - 670 s
+   * - 1.1
+     - 3
+     - ``drc_1_1_seed3``
+     - 52
+     - 0
+     - 24,658
+     - PASS
+     - 673 s
+   * - 1.1
+     - 4
+     - ``drc_1_1_seed4``
+     - 52
+     - 0
+     - 26,875
+     - PASS
+     - 660 s
+   * - 1.1
+     - 5
+     - ``drc_1_1_seed5``
+     - 52
+     - 0
+     - 25,212
+     - PASS
+     - 683 s
+   * - 1.1
+     - 6
+     - ``drc_1_1_seed6``
+     - 52
+     - 0
+     - 26,110
+     - PASS
+     - 678 s
+   * - 1.1
+     - 7
+     - ``drc_1_1_seed7``
+     - 52
+     - 0
+     - 25,302
+     - PASS
+     - 669 s
+
+The script mapped the default draw and seeds 2 to 6: together they checked 175
+of the 260 windows, and 85 stay unchecked. Seeds 2 to 5 drew the same windows
+as on the release 1.0 layout. Seed 7 passed DRC, but the script stopped on its
+``window51.gds`` at the north-east corner, whose shapes fit no single window by
+its rule, so seed 7's windows are not counted::
+
+    layout 9567413e2d1c: 175 of 260 windows checked by 6 draws, 85 unchecked
+      row  columns 0 to 19, draws per window, . unchecked
+       12  .1....1..22..1.2.11.
+       11  2..2.1...22..22.21.2
+       10  1.2....123113.21.3..
+        9  .221111211113.31.2.2
+        8  1124121.2.2.121..3..
+        7  1.1122.3.23223..222.
+        6  .12123.2.111331.1.1.
+        5  3111121.1113.123222.
+        4  .2332.12323232112...
+        3  3.4425.2.3.2112..313
+        2  11.2242.1.12111.2111
+        1  1311.212.13313...3..
+        0  ..21121111211....122
+
+The ECO's 424 new cells lie in 28 windows. Six of them were not checked by any
+draw: row 5 column 7 (30 new cells), row 6 column 6 (89), row 7 column 6 (18),
+row 7 column 8 (2), row 11 column 11 (1) and row 12 column 8 (1). So 141 new
+cells, a third of the ECO, lie outside every checked window. The router's own
+checker, which the routing check runs over the whole die, found no marker
+there.
 
 Not checked
 -----------
