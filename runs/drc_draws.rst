@@ -121,8 +121,9 @@ Release 1.1
 The layout is ``build/eco/flow/final.def`` (sha256 ``44fb5eecf30b...``) and
 ``build/eco/flow/final.gds`` (sha256 ``9567413e2d1c...``), judged with
 ``signoff/ontinyent_sch_eco.toml``. The default draw is that of the ECO
-configuration's whole run, and six more draws ran on the drc check alone, two
-at a time on three cores each.
+configuration's whole run, and eight more draws ran on the drc check alone, two
+at a time. Seeds 8 and 9 were added once the first draws had left most of the
+ECO's cells unchecked, and ran beside the release run on fewer cores.
 
 .. list-table::
    :header-rows: 1
@@ -191,35 +192,50 @@ at a time on three cores each.
      - 25,302
      - PASS
      - 669 s
+   * - 1.1
+     - 8
+     - ``drc_1_1_seed8``
+     - 52
+     - 0
+     - 25,895
+     - PASS
+     - 1,216 s
+   * - 1.1
+     - 9
+     - ``drc_1_1_seed9``
+     - 52
+     - 0
+     - 26,074
+     - PASS
+     - 1,189 s
 
-The script mapped the default draw and seeds 2 to 6: together they checked 175
-of the 260 windows, and 85 stay unchecked. Seeds 2 to 5 drew the same windows
-as on the release 1.0 layout. Seed 7 passed DRC, but the script stopped on its
-``window51.gds`` at the north-east corner, whose shapes fit no single window by
-its rule, so seed 7's windows are not counted::
+The script mapped the default draw and seeds 2 to 6, 8 and 9: together they
+checked 202 of the 260 windows, and 58 stay unchecked. Seeds 2 to 5 drew the
+same windows as on the release 1.0 layout. Seed 7 passed DRC, but the script
+stopped on its ``window51.gds`` at the north-east corner, whose shapes fit no
+single window by its rule, so seed 7's windows are not counted::
 
-    layout 9567413e2d1c: 175 of 260 windows checked by 6 draws, 85 unchecked
+    layout 9567413e2d1c: 202 of 260 windows checked by 8 draws, 58 unchecked
       row  columns 0 to 19, draws per window, . unchecked
-       12  .1....1..22..1.2.11.
-       11  2..2.1...22..22.21.2
-       10  1.2....123113.21.3..
-        9  .221111211113.31.2.2
-        8  1124121.2.2.121..3..
-        7  1.1122.3.23223..222.
-        6  .12123.2.111331.1.1.
-        5  3111121.1113.123222.
-        4  .2332.12323232112...
-        3  3.4425.2.3.2112..313
-        2  11.2242.1.12111.2111
-        1  1311.212.13313...3..
-        0  ..21121111211....122
+       12  .1....11.33..1.2.11.
+       11  3..3.1...221.23.31.2
+       10  1.21...233134121.31.
+        9  .222111222233131.212
+        8  2225121.2.32332114.1
+        7  1.213214.23323..242.
+        6  .1312312.111441.2.1.
+        5  311123213123.1242221
+        4  13332.224233323131..
+        3  3.6425.313.21121.423
+        2  11.2254.111411112212
+        1  2321.422124413..2511
+        0  .121122111211..1.142
 
-The ECO's 424 new cells lie in 28 windows. Six of them were not checked by any
-draw: row 5 column 7 (30 new cells), row 6 column 6 (89), row 7 column 6 (18),
-row 7 column 8 (2), row 11 column 11 (1) and row 12 column 8 (1). So 141 new
-cells, a third of the ECO, lie outside every checked window. The router's own
-checker, which the routing check runs over the whole die, found no marker
-there.
+The ECO's 424 new cells lie in 28 windows. After seeds 2 to 6, six of them had
+not been checked, holding 141 new cells. Seeds 8 and 9 checked four of those.
+Two windows with ECO cells remain unchecked: row 7 column 8 (2 new cells) and
+row 12 column 8 (1). The router's own checker, which the routing check runs
+over the whole die, found no marker there.
 
 Not checked
 -----------

@@ -229,8 +229,8 @@ The own checks ran on the same layout (``make own-checks-eco``). Excerpts::
 
 The frozen check found the changes that the table lists and no other, with the
 figures 424 cells added, 158 removed, 0 resized, 0 moved and 1,131 nets
-rerouted. DRC passed on the default draw, and on six further draws
-(``--seed`` 2 to 7) whose windows ``runs/drc_draws.rst`` counts.
+rerouted. DRC passed on the default draw, and on eight further draws
+(``--seed`` 2 to 9) whose windows ``runs/drc_draws.rst`` counts.
 
 What was not checked
 --------------------
