@@ -18,3 +18,4 @@ route-signoff-6,12,sign-off,92319,0.0290,0.0,0.0080,0,0,14595,whole_signoff_6.rs
 release-1.0,12,sign-off,92319,0.0290,0.0,0.0080,0,0,14595,release_1_0.rst
 eco-trial-1,12,ECO sign-off without the bench checks,92635,0.0290,0.0,0.0079,0,0,14623,eco_1_1.rst
 eco-record,12,ECO sign-off,92585,0.0290,0.0,0.0080,0,0,14621,eco_1_1.rst
+release-1.1,12,sign-off,92585,0.0290,0.0,0.0080,0,0,14621,release_1_1.rst
