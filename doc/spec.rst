@@ -893,7 +893,8 @@ The netlist patch follows from synthesis. The patched RTL goes through the
 release's synthesis script, and the registers whose next state differs from
 release 1.0 are found by proof: the release's synthesized netlist, patched with
 the cones found so far, is proved against the new synthesis register by
-register, and each failed round names further registers. Two rounds settle it.
+register, and each failed round names further registers. Three rounds settle
+it: two name registers and the third proves the list complete.
 The 17 new flops (``pim_forced_q`` and ``forced_window_q``) and the 16 low bits
 of ``read_data_q`` take the cones of the new netlist. Their fan-in cones hold
 407 gates. In the synthesized netlist the sweep then removes 154 gates of the
