@@ -887,7 +887,7 @@ apart. In the RTL, ``sch_pim_window`` registers a pulse, ``forced_window``, in t
 cycle after a window request made while ``normal_empty`` is low, and
 ``sch_csr`` counts it in a 16-bit saturating register that a write clears and
 that the read multiplexer returns at word address 0x005. The clear and a pulse
-in the same cycle leave 1, so no window is lost to a clear.
+in the same cycle leave 1, so a request that meets a clear is not lost.
 
 The netlist patch follows from synthesis. The patched RTL goes through the
 release's synthesis script, and the registers whose next state differs from
