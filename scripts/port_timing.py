@@ -4,6 +4,7 @@
 import argparse
 import csv
 import json
+import os
 import re
 import sys
 from collections import defaultdict
@@ -97,7 +98,9 @@ def same_layout(manifest, report):
         views = {line.split()[-1]: line.split()[0] for line in source if line.strip() and not line.startswith("#")}
     with open(report) as source:
         run = json.load(source).get("inputs", {})
-    theirs = [digest for path, digest in run.items() if path.endswith("final.def")]
+    # An ECO's run also reads the layout that it started from, so the run's own DEF is the one whose GDS it read.
+    theirs = [digest for path, digest in run.items()
+              if path.endswith("final.def") and path[:-len(".def")] + ".gds" in run]
     ours = [digest for path, digest in views.items() if path.endswith("final.def")]
     if len(theirs) != 1 or len(ours) != 1:
         raise SystemExit(f"FAIL  port timing: no single final DEF in {manifest} and {report}")
