@@ -342,6 +342,66 @@ integration notes already say. The model cannot give the lanes the credit for
 their shared clock path, and with its derates in place a chip timer finds the
 window 36 ps short at SS. Before the fix the missing derates hid that by chance.
 
+Release 1.1
+-----------
+
+The views of release 1.1 come from the ECO's final database with the same
+rules (``make``). Their minimum period is the period less the worst register to
+register setup slack of each session, which the ECO's read multiplexer now sets
+at SS (``read_data_q[1]``, +20.2 ps in the layout tool's own extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - core_clk
+     - Release 1.0 views
+     - Release 1.1 views
+   * - SS
+     - 1,076.07 ps
+     - 1,090.90 ps
+   * - TT
+     - 760.60 ps
+     - 760.71 ps
+   * - FF
+     - 600.83 ps
+     - 600.90 ps
+
+``make views-ports VIEWS_PORTS_RUN=build/signoff/eco_record`` compared the
+release 1.1 models with the ECO configuration's whole run on the same layout
+(final DEF ``44fb5eecf30b``). The script now takes the run's own DEF as the
+one whose GDS the run read, because an ECO run also reads the layout that it
+started from. It was seen to fail on the release 1.0 views against that run
+(``the views come from DEF 8f5ffc0f41b0, the run read 44fb5eecf30b``). Model
+less sign-off, worst over SS, TT and FF, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Late output
+     - Early output
+     - Setup / hold
+   * - noc
+     - -0.9 to -0.7
+     - -1.1 to -0.5
+     - -2.1 to +4.2 / -5.0 to +0.2
+   * - dp, all 124 outputs
+     - -8.3 to +415.1 (the copied tag bits)
+     - -51.4 (a copied tag bit) to +6.2
+     - -1.8 to +11.1 / -13.8 to +1.2
+   * - csr
+     - -1.2 to +11.3
+     - +0.2 to +12.5
+     - -1.5 to +3.3 / -3.2 to +0.5
+   * - lanes
+     - -2.8 to -1.4
+     - -2.0 to -1.2
+     -
+
+Outside the dp outputs, every interface stays within the tolerance given for
+release 1.0's models. The dp rows were not split by bit for release 1.1, so the
+range of the outputs without the twelve tag bits was not read off separately.
+
 What was not done
 -----------------
 
@@ -352,5 +412,5 @@ twelve copied tag bits remain as the writer gives them. The clock tree path arcs
 were left without derates, as before. Neither the clocks' pulse widths nor the
 model's early and late pin capacitances were compared. The sign-off run itself
 was not run again. Its layout, parasitics, Liberty, effective SDC and report
-were read. The views were built into a trial folder only, so ``build/views``
-and ``doc/pin_table.rst`` still hold the release views.
+were read. For release 1.0 the views were built into a trial folder, and the
+release 1.0 views are rebuilt with ``make views RELEASE=1.0``.
