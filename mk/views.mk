@@ -113,7 +113,7 @@ $(VIEWS_PORTS)/%_model.sdc: $(VIEWS_PORTS_RUN)/timing/func/%/effective.sdc scrip
 	@mkdir -p $(dir $@)
 	@python3 scripts/port_timing.py constraints $< $@ --model
 
-$(VIEWS_PORTS)/%_layout.tsv: $(VIEWS_PORTS)/%_layout.sdc scripts/port_timing.tcl
+$(VIEWS_PORTS)/%_layout.tsv: $(VIEWS_PORTS)/%_layout.sdc scripts/port_timing.tcl scripts/run_files.tcl
 	@echo "timer: port figures of the layout at $*"
 	@ROLE=layout RUN_DIR=$(VIEWS_PORTS_RUN) CORNER=$* SDC=$< OUTPUT=$@.part $(VIEWS_PORTS_TIMER) \
 	    > $(VIEWS_PORTS)/$*_layout.log 2>&1 \
@@ -123,7 +123,7 @@ $(VIEWS_PORTS)/%_layout.tsv: $(VIEWS_PORTS)/%_layout.sdc scripts/port_timing.tcl
 # $(1) corner of the run, $(2) corner of the views
 define views_ports_rule
 $(VIEWS_PORTS)/$(1)_model.tsv: $(VIEWS_PORTS)/$(1)_model.sdc $(VIEWS_PORTS)/harness.v $(VIEWS_DIR)/$(TOP)_$(2).lib \
-    $(VIEWS_DIR)/$(TOP).lef scripts/port_timing.tcl
+    $(VIEWS_DIR)/$(TOP).lef scripts/port_timing.tcl scripts/run_files.tcl
 	@echo "timer: port figures of the $(2) model"
 	@ROLE=model RUN_DIR=$(VIEWS_PORTS_RUN) CORNER=$(1) SDC=$$< OUTPUT=$$@.part MODEL=$(VIEWS_DIR)/$(TOP)_$(2).lib \
 	    MODEL_LEF=$(VIEWS_DIR)/$(TOP).lef HARNESS=$(VIEWS_PORTS)/harness.v HARNESS_TOP=$(TOP)_harness \

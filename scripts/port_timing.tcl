@@ -3,16 +3,8 @@ set role $::env(ROLE)
 set run_dir $::env(RUN_DIR)
 set corner $::env(CORNER)
 
-# The run's own file lists, as in scripts/worst_paths.tcl
-proc run_list {file variable} {
-    set script [open $file]
-    set text [read $script]
-    close $script
-    if {![regexp "set ::so::$variable \\\[list (\[^\]\]*)\\\]" $text -> files] || ![llength $files]} {
-        error "$file names no $variable"
-    }
-    return $files
-}
+# The run's own file lists
+source [file join [file dirname [info script]] run_files.tcl]
 set lefs [run_list $run_dir/layout/export.tcl lefs]
 set libs [run_list $run_dir/timing/func/$corner/sta.tcl libs]
 

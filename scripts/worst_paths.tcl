@@ -7,17 +7,7 @@ set output_dir $::env(OUTPUT_DIR)
 file mkdir $output_dir
 
 # The run's own file lists
-# The run names its LEF and Liberty files in the scripts that it wrote for its layout export and its timer,
-# and its Liberty may be patched copies inside the run folder, so they are taken from there.
-proc run_list {file variable} {
-    set script [open $file]
-    set text [read $script]
-    close $script
-    if {![regexp "set ::so::$variable \\\[list (\[^\]\]*)\\\]" $text -> files] || ![llength $files]} {
-        error "$file names no $variable"
-    }
-    return $files
-}
+source [file join [file dirname [info script]] run_files.tcl]
 set lefs [run_list $run_dir/layout/export.tcl lefs]
 set libs [run_list $run_dir/timing/$mode/$corner/sta.tcl libs]
 
