@@ -9,7 +9,7 @@ PATHS_LIMIT ?= 1800
 
 # $(1) mode, $(2) corner, $(3) check
 define paths_session_rule
-$(PATHS_DIR)/$(1)_$(2)_$(3)/done: scripts/worst_paths.tcl tools/paths.mk $(PATHS_RUN)/report.json
+$(PATHS_DIR)/$(1)_$(2)_$(3)/done: scripts/worst_paths.tcl scripts/run_files.tcl tools/paths.mk $(PATHS_RUN)/report.json
 	@mkdir -p $$(dir $$@)
 	@rm -f $$@
 	@echo "timer: $(notdir $(PATHS_RUN)), $(3) at $(2) in $(1)"
