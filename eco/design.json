@@ -69,12 +69,12 @@
     "plusargs": [
       "+test=workload",
       "+test=idle_activate +seed=1",
-      "+test=random +seed=1",
+      "+test=random,timing_span +seed=1",
       "+test=random +seed=2",
-      "+test=arbitration +seed=1",
+      "+test=arbitration,order_span +seed=1",
       "+test=pim +seed=1",
       "+test=pim +seed=2",
-      "+test=pim_queue +seed=1",
+      "+test=pim_queue,port_window +seed=1",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=registers +seed=1",
