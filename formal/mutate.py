@@ -41,6 +41,29 @@ EDITS = {
         ("  assign drain = win_drain\n              && !refresh_running\n",
          "  assign drain = win_drain\n"),
     ])], "the window drain ignores a running refresh (mutant 27)"),
+
+    # Draws of seeds 2, 3 and 4, named sSEED_NUMBER
+    "s2_7": ([("rtl/sch_pchan.sv", "sch_pchan", [
+        ("                    || col_granted\n", ""),
+    ])], "the clock gate no longer opens for a column grant (seed 2, mutant 7)"),
+    "s2_7_visible": ([("rtl/sch_pchan.sv", "sch_pchan", [
+        ("                    || any_valid\n", ""),
+        ("                    || col_granted\n", ""),
+    ])], "the clock gate opens neither for a column grant nor for a valid entry "
+         "(a visible mutant, the bad input of the seed 2 mutant 7 miter)"),
+    "s3_105": ([("rtl/sch_pchan.sv", "sch_pchan", [
+        ("  assign gate_enable = rst\n", "  assign gate_enable = 1'b1\n"),
+    ])], "the clock gate of the queue and bank table is held open (seed 3, mutant 105)"),
+    "s3_11": ([("rtl/sch_reset_sync.sv", "sch_reset_sync", [
+        ("  assign rst = stage_q[2] | (scan_mode & ~rst_n_in);\n",
+         "  assign rst = stage_q[2] | (scan_mode & 1'b0);\n"),
+    ])], "the test-mode reset term of the synchronizer is stuck at 0 (seed 3, mutant 11)"),
+    "s3_13": ([("rtl/sch_sram_32x46.sv", "sch_sram_32x46", [
+        ("    .wclk     (clk),\n", "    .wclk     (~clk),\n"),
+    ])], "the payload register file is written on the falling clock edge (seed 3, mutant 13)"),
+    "s4_15": ([("rtl/sch_sram_128x64.sv", "sch_sram_128x64", [
+        ("    .wclk     (clk),\n", "    .wclk     (~clk),\n"),
+    ])], "the descriptor register file is written on the falling clock edge (seed 4, mutant 15)"),
 }
 
 def main():

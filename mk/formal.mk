@@ -1,12 +1,16 @@
 # Formal proofs of the mutants that no legal stimulus shows (formal/)
 #
-# make formal       every proof, from a clean build/formal; fails unless each ends PASS
-# make formal-bad   every proof's bad input; fails unless each ends FAIL
+# make formal             the proofs of the default draw's survivors, from a clean build/formal
+# make formal-bad         their bad inputs; fails unless each ends FAIL
+# make formal-draws       the proofs of survivors of the draws of seeds 2 to 4, with the pin-cone check
+# make formal-draws-bad   their bad inputs, and the pin-cone check with the scan pins free
 #
 # Each proof is one SymbiYosys task, run on one CPU (taskset) with the time
 # limit of its .sby file. The proofs run side by side, on CPUs taken in turn from
-# FORMAL_CPUS. Mutated copies of RTL units are made in build/formal/mutants
-# by formal/mutate.py and never committed.
+# FORMAL_CPUS, one per CPU at a time. Mutated copies of RTL units are made in
+# build/formal/mutants by formal/mutate.py and never committed. The sram_edge
+# and pchan_s* miters rely on the pin-cone check of the register files and clock
+# gates (formal/pin_cones.py). The draws' proofs run outside CI, as the draws do.
 
 FORMAL_DIR := $(BUILD)/formal
 FORMAL_CPUS ?= 8 9 10
@@ -14,9 +18,15 @@ FORMAL_CPUS ?= 8 9 10
 # NAME:TASK, NAME being formal/NAME.sby
 FORMAL_PROOFS := refresh_drain:prove queue_19:prove pchan_94:prove
 FORMAL_BAD := refresh_drain:broken queue_19:bad queue_19:outputs pchan_94:bad pchan_94:outputs
-FORMAL_MUTANTS := sch_queue_19=19 sch_queue_19_noclear=19_noclear sch_pchan_94=94
+FORMAL_DRAW_PROOFS := reset_sync_s3_11:prove pchan_s2_7:prove pchan_s3_105:prove sram_edge:payload \
+  sram_edge:descriptor
+FORMAL_DRAW_BAD := reset_sync_s3_11:bad pchan_s2_7:bad pchan_s2_7:outputs pchan_s3_105:outputs \
+  sram_edge:payload_bad sram_edge:descriptor_bad
+FORMAL_MUTANTS := sch_queue_19=19 sch_queue_19_noclear=19_noclear sch_pchan_94=94 \
+  sch_reset_sync_s3_11=s3_11 sch_pchan_s2_7=s2_7 sch_pchan_s2_7_visible=s2_7_visible \
+  sch_pchan_s3_105=s3_105 sch_sram_32x46_s3_13=s3_13 sch_sram_128x64_s4_15=s4_15
 
-.PHONY: formal formal-bad formal-mutants
+.PHONY: formal formal-bad formal-draws formal-draws-bad formal-mutants formal-cones formal-cones-bad
 
 formal-mutants:
 	@mkdir -p $(FORMAL_DIR)/mutants
@@ -34,6 +44,7 @@ define formal_run
 	    taskset -c $$cpu sby -f formal/$$name.sby -d $(FORMAL_DIR)/$${name}_$$task $$task \
 	      > $(FORMAL_DIR)/$${name}_$$task.log 2>&1; \
 	    echo $$(( $$(date +%s) - t0 )) > $(FORMAL_DIR)/$${name}_$$task.seconds ) & \
+	  [ $$((i % $${#cpus[@]})) -ne 0 ] || wait; \
 	done; wait; \
 	failed=0; \
 	for run in $(1); do \
@@ -47,6 +58,30 @@ define formal_run
 	exit $$failed
 endef
 
+# Pin cones, in functional use and with the scan pins free (the bad input).
+# pin_cones.py exits with 3 on a cone that breaks its rule.
+CONE_SOURCES := rtl/sch_pkg.sv $(filter-out rtl/sch_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+  formal/macro_boxes.sv formal/cone_top.sv
+
+CONE_SCRIPT := hierarchy -top cone_top; proc; flatten; memory_map; opt -fast
+
+# $(1): name, $(2): read_slang options
+define cone_netlist
+	@mkdir -p $(FORMAL_DIR)
+	taskset -c $(firstword $(FORMAL_CPUS)) yosys -q -l $(FORMAL_DIR)/$(1).log \
+	  -p 'read_slang --top cone_top $(2) $(CONE_SOURCES); $(CONE_SCRIPT); write_json $(FORMAL_DIR)/$(1).json'
+endef
+
+formal-cones:
+	$(call cone_netlist,cones,)
+	python3 formal/pin_cones.py $(FORMAL_DIR)/cones.json > $(FORMAL_DIR)/cones.txt
+	@tail -1 $(FORMAL_DIR)/cones.txt
+
+formal-cones-bad:
+	$(call cone_netlist,cones_scan_free,-D SCAN_FREE)
+	@rc=0; python3 formal/pin_cones.py $(FORMAL_DIR)/cones_scan_free.json > $(FORMAL_DIR)/cones_scan_free.txt || rc=$$?; \
+	tail -1 $(FORMAL_DIR)/cones_scan_free.txt; [ $$rc -eq 3 ]
+
 formal:
 	@rm -rf $(FORMAL_DIR)
 	@$(MAKE) --no-print-directory formal-mutants
@@ -54,3 +89,9 @@ formal:
 
 formal-bad: formal-mutants
 	$(call formal_run,$(FORMAL_BAD),FAIL)
+
+formal-draws: formal-mutants formal-cones
+	$(call formal_run,$(FORMAL_DRAW_PROOFS),PASS)
+
+formal-draws-bad: formal-mutants formal-cones-bad
+	$(call formal_run,$(FORMAL_DRAW_BAD),FAIL)
