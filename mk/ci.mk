@@ -27,3 +27,23 @@ test-early: ci-flow
 # Floorplan and scan targets on the placed layout
 test-floorplan: ci-flow
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl
+
+# Further draws of the mutant check, outside CI: one run per seed, each in its own folder, side by side
+MUTANT_SEEDS ?= 2 3 4
+MUTANT_DRAW_CORES ?= 4
+MUTANT_DRAW_CONFIG ?= $(SIGNOFF_CONFIG)
+MUTANT_DRAW_NAME ?= $(TOP)
+
+.PHONY: mutant-draws
+mutant-draws: $(if $(findstring _eco,$(MUTANT_DRAW_CONFIG)),eco-src)
+	@failed=0; for seed in $(MUTANT_SEEDS); do \
+	  signoff run $(MUTANT_DRAW_CONFIG) -j $(MUTANT_DRAW_CORES) --only mutants --seed $$seed \
+	    --out $(BUILD)/signoff/mutants_$(MUTANT_DRAW_NAME)_seed$$seed > $(BUILD)/signoff/mutants_$(MUTANT_DRAW_NAME)_seed$$seed.log 2>&1 & \
+	done; wait; \
+	for seed in $(MUTANT_SEEDS); do \
+	  log=$(BUILD)/signoff/mutants_$(MUTANT_DRAW_NAME)_seed$$seed.log; \
+	  line=$$(grep -E '^ *(PASS|FAIL) +mutants' $$log); \
+	  [ -n "$$line" ] || line="FAIL  mutants: no verdict in $$log"; \
+	  echo "seed $$seed: $$line"; \
+	  case "$$line" in *PASS*) ;; *) failed=1;; esac; \
+	done; exit $$failed
