@@ -416,7 +416,10 @@ column, modulo 64. Lanes with fewer commands than the longest descriptor of the
 set leave NOPs. Every lane issues ``PREA`` in the same cycle, once
 ``T_RAS`` has passed since ``ACTAB`` and ``T_RTP`` since the last column command
 (the longer of ``T_WR`` and ``T_RTP`` if any lane issued ``PWR``). The window ends, and normal traffic
-resumes, ``T_RP`` cycles after that ``PREA``.
+resumes, ``T_RP`` cycles after that ``PREA``. In releases 1.0 and 1.1 the
+window does not wait for ``T_RFC`` or for the column spacing of earlier normal
+commands before ``ACTAB``, so software must keep those within ``T_RP`` and
+``T_RCD`` as "Ontinyent-SCH integration notes", section Known defects, gives.
 
 Registers
 ---------
@@ -649,9 +652,11 @@ taken, its bank is closed with ``T_RP``, ``T_RFC``, ``T_RRD`` and ``T_FAW`` met 
 that needs an ``ACT`` or ``PRE``), no refresh is owed or running there, and no PIM
 window is requested or open.
 
-Once ``HIT_CAP`` row hits to a bank have completed while an older miss to that
-bank waits, hits older than the miss included, no further hit to that bank issues
-before the miss, and the waiting hits no longer hold the bank open.
+Once ``HIT_CAP`` row hits to a bank have completed while a miss to that bank
+waits, hits older than the miss included, no hit to that bank that is younger
+than the miss issues before it, and those younger hits no longer hold the bank
+open. Hits older than the miss are never held back, so with ``HIT_CAP`` 1 and two
+older hits queued, both issue ahead of the miss and no younger one does.
 
 When a column entry that is a row hit with no ordering wait has waited
 ``TURN_AGE`` cycles, no column command of the other direction is granted in that

@@ -271,6 +271,9 @@ A window lasts at most
 
 cycles from its request to its end. This adds the steps in series, starting
 with a refresh in progress on a bank that was opened just before the request.
+The RTL of releases 1.0 and 1.1 falls short of this sequence: its ``ACTAB`` waits
+``T_RP`` after the drain but not ``T_RFC`` after that refresh, as the
+integration notes say under Known defects.
 Since no refresh is owed at the request, the number owed at the end is at most
 ``ceil(W / T_REFI)``, which must not exceed eight. At the reset values (255 for
 every parameter and 219 for ``T_REFI``) W is 5,357 cycles and 25 refreshes would
