@@ -208,6 +208,38 @@ ECO's cells unchecked, and ran beside the release run on fewer cores.
      - 26,074
      - PASS
      - 1,189 s
+   * - 1.1
+     - 10
+     - ``drc_1_1_seed10``
+     - 52
+     - 0
+     - 25,356
+     - PASS
+     - 664 s
+   * - 1.1
+     - 11
+     - ``drc_1_1_seed11``
+     - 52
+     - 0
+     - 24,868
+     - PASS
+     - 652 s
+   * - 1.1
+     - 12
+     - ``drc_1_1_seed12``
+     - 52
+     - 0
+     - 25,955
+     - PASS
+     - 630 s
+   * - 1.1
+     - 13
+     - ``drc_1_1_seed13``
+     - 52
+     - 0
+     - 26,458
+     - PASS
+     - 656 s
 
 The script mapped the default draw and seeds 2 to 6, 8 and 9: together they
 checked 202 of the 260 windows, and 58 stay unchecked. Seeds 2 to 5 drew the
@@ -233,9 +265,34 @@ single window by its rule, so seed 7's windows are not counted::
 
 The ECO's 424 new cells lie in 28 windows. After seeds 2 to 6, six of them had
 not been checked, holding 141 new cells. Seeds 8 and 9 checked four of those.
-Two windows with ECO cells remain unchecked: row 7 column 8 (2 new cells) and
+Two windows with ECO cells remained unchecked: row 7 column 8 (2 new cells) and
 row 12 column 8 (1). The router's own checker, which the routing check runs
 over the whole die, found no marker there.
+
+Four more draws (seeds 10 to 13) ran later, side by side on three cores each,
+and all passed. The script stopped on seed 11's ``window51.gds``, a window at
+the north-west corner, as it stopped on seed 7's north-east one, so seed 11 is not counted. With
+seeds 10, 12 and 13 the mapped draws checked 227 of the 260 windows, and 33
+stay unchecked::
+
+    layout 9567413e2d1c: 227 of 260 windows checked by 11 draws, 33 unchecked
+      row  columns 0 to 19, draws per window, . unchecked
+       12  .1....11133..1.2111.
+       11  3.15.11.1331.23131.2
+       10  1141...3352362221321
+        9  .3224123453432422422
+        8  4345121.3132433215.1
+        7  1.213215.243243.272.
+        6  11323412111155313111
+        5  311125434133.1252221
+        4  24432.545355334142.1
+        3  317435.313.221221524
+        2  12123642123521113213
+        1  34222522125543.23522
+        0  .132223111321.13.452
+
+Row 12 column 8 is now checked. Row 7 column 8, with 2 of the ECO's new cells,
+is still unchecked.
 
 Not checked
 -----------
