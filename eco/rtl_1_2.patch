@@ -1,0 +1,196 @@
+--- a/rtl/ontinyent_sch.sv
++++ b/rtl/ontinyent_sch.sv
+@@ -198,6 +198,7 @@
+   logic [7:0]      region_block;
+   logic [7:0]      refresh_owed;
+   logic [7:0]      win_ready;
++  logic [7:0]      col_ready;
+   logic            win_hold;
+   logic            win_drain;
+   logic            act_strobe;
+@@ -228,6 +229,7 @@
+     .region_block   (region_block),
+     .refresh_owed   (refresh_owed),
+     .win_ready      (win_ready),
++    .col_ready      (col_ready),
+     .win_hold       (win_hold),
+     .win_drain      (win_drain),
+     .act_strobe     (act_strobe),
+@@ -283,6 +285,7 @@
+     .init_done      (init_done[1:0]),
+     .region_block   (region_block[1:0]),
+     .win_ready      (win_ready[1:0]),
++    .col_ready      (col_ready[1:0]),
+     .refresh_owed   (refresh_owed[1:0]),
+     .head_valid     (head_valid[0]),
+     .head_op        (head_op[0]),
+@@ -331,6 +334,7 @@
+     .init_done      (init_done[3:2]),
+     .region_block   (region_block[3:2]),
+     .win_ready      (win_ready[3:2]),
++    .col_ready      (col_ready[3:2]),
+     .refresh_owed   (refresh_owed[3:2]),
+     .head_valid     (head_valid[1]),
+     .head_op        (head_op[1]),
+@@ -379,6 +383,7 @@
+     .init_done      (init_done[5:4]),
+     .region_block   (region_block[5:4]),
+     .win_ready      (win_ready[5:4]),
++    .col_ready      (col_ready[5:4]),
+     .refresh_owed   (refresh_owed[5:4]),
+     .head_valid     (head_valid[2]),
+     .head_op        (head_op[2]),
+@@ -427,6 +432,7 @@
+     .init_done      (init_done[7:6]),
+     .region_block   (region_block[7:6]),
+     .win_ready      (win_ready[7:6]),
++    .col_ready      (col_ready[7:6]),
+     .refresh_owed   (refresh_owed[7:6]),
+     .head_valid     (head_valid[3]),
+     .head_op        (head_op[3]),
+--- a/rtl/sch_channel.sv
++++ b/rtl/sch_channel.sv
+@@ -38,6 +38,7 @@
+   output logic [1:0]       init_done,
+   output logic [1:0]       region_block,
+   output logic [1:0]       win_ready,
++  output logic [1:0]       col_ready,
+   output logic [1:0]       refresh_owed,
+   output logic             head_valid,
+   output logic             head_op,
+@@ -84,6 +85,8 @@
+       .win_hold    (win_hold),
+       .win_drain   (win_drain),
+       .win_ready   (win_ready[i]),
++      .win_write   (head_op),
++      .col_ready   (col_ready[i]),
+       .refresh_owed(refresh_owed[i]),
+       .pim_act     (act_strobe),
+       .pim_pre     (pre_strobe),
+--- a/rtl/sch_csr.sv
++++ b/rtl/sch_csr.sv
+@@ -61,7 +61,7 @@
+   localparam logic [13:0] ADDR_PIM_FORCE = 14'h083;
+   localparam logic [13:0] ADDR_PIM_GAP = 14'h084;
+ 
+-  localparam logic [31:0] ID_VALUE = 32'h5343_0002;
++  localparam logic [31:0] ID_VALUE = 32'h5343_0003;
+ 
+   typedef enum logic [1:0] {
+     IDLE,
+--- a/rtl/sch_pchan.sv
++++ b/rtl/sch_pchan.sv
+@@ -30,6 +30,8 @@
+   input  logic                     win_hold,
+   input  logic                     win_drain,
+   output logic                     win_ready,
++  input  logic                     win_write,
++  output logic                     col_ready,
+   output logic                     refresh_owed,
+   input  logic                     pim_act,
+   input  logic                     pim_pre,
+@@ -382,6 +384,7 @@
+   // Status to the intake and the window
+   logic idle_q;
+   logic win_ready_q;
++  logic col_ready_q;
+ 
+   always_ff @(posedge clk) begin
+     if (rst) begin
+@@ -400,7 +403,19 @@
+     end
+   end
+ 
++  // The window's first column waits for the column spacing of every bank
++  // group, since an all-bank column counts against each, and for the
++  // turnaround into its own direction, given by win_write.
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      col_ready_q <= 1'b0;
++    end else begin
++      col_ready_q <= &group_ready && (win_write ? write_ready : read_ready);
++    end
++  end
++
+   assign idle = idle_q;
+   assign win_ready = win_ready_q;
++  assign col_ready = col_ready_q;
+ 
+ endmodule
+--- a/rtl/sch_picker.sv
++++ b/rtl/sch_picker.sv
+@@ -213,7 +213,10 @@
+   end
+ 
+   // Drain of every open bank for a PIM window
+-  // The drain waits out a column until its precharge timer is loaded.
++  // The drain waits out a column until its precharge timer is loaded. Its
++  // PREA reloads the row timer of every bank with T_RP, so it also waits
++  // until the row timer of every closed bank has run out: a REF issued just
++  // before keeps its T_RFC to the window's ACTAB.
+   logic drain;
+ 
+   assign drain = win_drain
+@@ -221,6 +224,7 @@
+               && !pim_open
+               && |bank_open
+               && &(~bank_open | pre_ready)
++              && &(bank_open | row_ready)
+               && !row_granted
+               && !col_granted
+               && !issue_valid;
+--- a/rtl/sch_pim_window.sv
++++ b/rtl/sch_pim_window.sv
+@@ -5,6 +5,8 @@
+ // unit then holds and drains every pseudo-channel, waits until all eight
+ // report win_ready, and strobes the four sequencers in lockstep through
+ // ACTAB, the column commands and PREA, releasing traffic T_RP after the PREA.
++// The first column also waits until all eight report col_ready, which holds
++// the column spacing and turnaround of the normal columns before the drain.
+ module sch_pim_window (
+   input  logic            clk,
+   input  logic            rst,
+@@ -29,6 +31,7 @@
+   input  logic [7:0]      region_block,
+   input  logic [7:0]      refresh_owed,
+   input  logic [7:0]      win_ready,
++  input  logic [7:0]      col_ready,
+ 
+   output logic            win_hold,
+   output logic            win_drain,
+@@ -176,6 +179,7 @@
+   logic [7:0] ras_q;
+   logic [3:0] index_q;
+   logic       ready_q;
++  logic       column_ready_q;
+   logic       hold_q;
+   logic       drain_q;
+   logic       act_q;
+@@ -184,11 +188,18 @@
+ 
+   assign last_column = index_q == longest_q;
+ 
++  // col_ready is two registers behind the timers, so it may still read ready
++  // for a column granted up to three cycles before. Every normal column
++  // precedes the PRE or PREA that closes its bank by T_RTP at least, ACTAB
++  // follows that by T_RP and the first window column follows ACTAB by T_RCD,
++  // so no column that the bit may not yet show is that recent.
+   always_ff @(posedge clk) begin
+     if (rst) begin
+       ready_q <= 1'b0;
++      column_ready_q <= 1'b0;
+     end else begin
+       ready_q <= &win_ready;
++      column_ready_q <= &col_ready;
+     end
+   end
+ 
+@@ -241,7 +252,7 @@
+         end
+ 
+         ACTIVATE, COLUMNS: begin
+-          if (delay_q == '0) begin
++          if (delay_q == '0 && (state_q == COLUMNS || column_ready_q)) begin
+             for (int c = 0; c < 4; c++) begin
+               col_q[c] <= (index_q <= head_count[c]);
+             end
