@@ -408,18 +408,29 @@ waits met for ``PIM_FORCE`` cycles and the last window ended at least ``PIM_GAP`
 cycles ago (a forced window). From the request on, no pseudo-channel issues a
 new ``ACT`` or starts a refresh. Refreshes in progress finish, and then each
 pseudo-channel closes its open banks with ``PREA`` or ``PRE``, regardless of row
-hits waiting in its queue. After ``T_RP``, with ``T_RRD`` and ``T_FAW`` met, the four
-lanes carry ``ACTAB`` of their descriptor's row on both pseudo-channels in the
-same cycle. After ``T_RCD`` each lane issues its descriptor's ``MAC`` or ``PWR``
-commands, one every ``T_CCD_L`` cycles, to consecutive columns from the start
-column, modulo 64. Lanes with fewer commands than the longest descriptor of the
-set leave NOPs. Every lane issues ``PREA`` in the same cycle, once
-``T_RAS`` has passed since ``ACTAB`` and ``T_RTP`` since the last column command
-(the longer of ``T_WR`` and ``T_RTP`` if any lane issued ``PWR``). The window ends, and normal traffic
-resumes, ``T_RP`` cycles after that ``PREA``. In releases 1.0 and 1.1 the
-window does not wait for ``T_RFC`` or for the column spacing of earlier normal
-commands before ``ACTAB``, so software must keep those within ``T_RP`` and
-``T_RCD`` as "Ontinyent-SCH integration notes", section Known defects, gives.
+hits waiting in its queue. That ``PREA`` waits until ``T_RFC`` has passed since
+every ``REF`` of the pseudo-channel. ``ACTAB`` of each descriptor's row then
+follows on both pseudo-channels of all four lanes in the same cycle, once every
+bank's activate rules allow it: ``T_RP`` since the drain's ``PRE`` or ``PREA``,
+``T_RFC`` since a ``REF``, ``T_RRD`` and ``T_FAW``. Each lane then issues its
+descriptor's ``MAC`` or ``PWR`` commands to consecutive columns from the start
+column, modulo 64. The first comes once ``T_RCD`` has passed since ``ACTAB`` and
+the column rules allow it on every pseudo-channel: ``T_CCD_L``, and ``T_CCD_S``
+where that is longer, since the last normal column, ``T_WTR`` before a ``MAC``
+after a ``WR``, and ``T_RTW`` before a ``PWR`` after a ``RD``. The others follow one every
+``T_CCD_L`` cycles, or ``T_CCD_S`` where that is longer. Lanes with fewer
+commands than the longest descriptor of the set leave NOPs. Every lane issues
+``PREA`` in the same cycle, once ``T_RAS`` has passed since ``ACTAB`` and
+``T_RTP`` since the last column command (the longer of ``T_WR`` and ``T_RTP`` if
+any lane issued ``PWR``). The window ends, and normal traffic resumes, ``T_RP``
+cycles after that ``PREA``.
+
+Releases 1.0 and 1.1 differ at the start of the window. Their drain does not
+wait for ``T_RFC``, their ``ACTAB`` follows ``T_RP`` after the drain, and their
+first column follows ``T_RCD`` after ``ACTAB`` whatever the normal columns
+before it. Software must keep ``T_RFC`` within ``T_RP`` and the column spacing
+within ``T_RP`` plus ``T_RCD`` for them, as "Ontinyent-SCH integration notes",
+section Known defects, gives.
 
 Registers
 ---------
@@ -444,8 +455,9 @@ ignores writes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5343_0002
-     - 31:0 block and release (0x5343_0001 in release 1.0)
+     - 0x5343_0003
+     - 31:0 block and release (0x5343_0001 in release 1.0, 0x5343_0002 in
+       release 1.1)
    * - 0x004
      - ``STATUS``
      - RO
