@@ -1,4 +1,4 @@
-# Release 1.1 ECO on the release 1.0 layout: the netlist patch, its placement, scan, clock and an incremental route
+# Functional ECO on a released layout: the netlist patch, its placement, scan, clock and an incremental route
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -225,7 +225,7 @@ close $report
 puts "eco: [llength $run] flops in chain $chain after $after, before $successor"
 
 # Fill back
-set displaced [restore_fill $block $db $fill $added ECO_FILLER_]
+set displaced [restore_fill $block $db $fill $added $::env(ECO_FILL_PREFIX)]
 set record [open $reports/eco_displaced_fill.txt w]
 puts $record [join $displaced "\n"]
 close $record

@@ -1,4 +1,4 @@
-# Release 1.1 ECO: timing on extracted wires, and repair where the patch made a miss
+# Functional ECO: timing on extracted wires, and repair where the patch made a miss
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] fill.tcl]
 set results $::env(RESULTS_DIR)
@@ -25,9 +25,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 read_spef $results/eco_route.spef
 report_state "ECO routed, extracted" $reports/eco_repair.rpt
-report_checks -path_delay max -through [get_pins -of_objects [get_cells eco_*]] -format end -group_path_count 10 \
+set prefix $::env(ECO_PREFIX)
+report_checks -path_delay max -through [get_pins -of_objects [get_cells $prefix*]] -format end -group_path_count 10 \
     > $reports/eco_new_paths.rpt
-report_checks -path_delay min -through [get_pins -of_objects [get_cells eco_*]] -format end -group_path_count 10 \
+report_checks -path_delay min -through [get_pins -of_objects [get_cells $prefix*]] -format end -group_path_count 10 \
     >> $reports/eco_new_paths.rpt
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -36,12 +37,17 @@ set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violat
 # Repair
 # Only a miss is repaired. Cells of the release layout are kept as they are, so repair may only add buffers
 # and size the cells of the patch, and the legalization moves nothing else.
-# The patch's cells are the new gates (eco_*) and the flops of PIM_FORCED and its pulse.
-set release_cells {}
+# The patch's cells are its new gates, named with its prefix, and the flops that it adds, as its summary lists.
 set patch_cells {}
+set summary [open $::env(ECO_SUMMARY)]
+foreach line [split [read $summary] "\n"] {
+    if {[regexp {^added_register (\S+)$} $line -> name]} { dict set patch_cells $name 1 }
+}
+close $summary
+set release_cells {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-    if {[regexp {^eco_|pim_forced_q|forced_window_q} [$inst getName]]} {
+    if {[string match $prefix* [$inst getName]] || [dict exists $patch_cells [$inst getName]]} {
         dict set patch_cells [$inst getName] 1
     } else {
         lappend release_cells $inst
@@ -80,7 +86,7 @@ if {$setup < 0 || $hold < 0 || $limits > 0} {
             if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
         }
     }
-    set displaced [restore_fill $block $db $fill $added ECO_FILLER_REPAIR_]
+    set displaced [restore_fill $block $db $fill $added $::env(ECO_FILL_PREFIX)REPAIR_]
     dict for {name net} $touched {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
