@@ -1,14 +1,23 @@
 # Hand-off views and the whole sign-off run
 #
 # make views      the timer's sessions for the Liberty models, LEF, SDC and lane figures (mk/views.mk holds the rest)
-# make signoff    every stage from the RTL to the GDS of both releases, then the sign-off command and the own checks
-#                 (SIGNOFF_ARGS=--record renews runs/signoff.csv; SIGNOFF_ARGS=--release holds a release
-#                 to the release bars and compares its figures with that record)
+# make signoff    every stage from the RTL to the GDS of every release, the fingerprints of the earlier releases'
+#                 layouts, then the sign-off command and the own checks of each release in SIGNOFF_RELEASES
+#                 (1.2 alone by default; SIGNOFF_RELEASES="1.0 1.1 1.2" signs off all three)
+#                 SIGNOFF_ARGS=--record renews runs/signoff.csv; SIGNOFF_ARGS=--release holds each release to the
+#                 release bars and compares its figures with that record
 
-SIGNOFF_OUT := $(BUILD)/signoff/full
-ECO_SIGNOFF_OUT := $(BUILD)/signoff/eco_full
+SIGNOFF_RELEASES ?= 1.2
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
+
+# Configuration, output folder and own-check targets of each release
+SIGNOFF_1.0 := signoff/$(TOP).toml $(BUILD)/signoff/full own-checks
+SIGNOFF_1.1 := signoff/$(TOP)_eco.toml $(BUILD)/signoff/eco_full own-checks-eco eco-frozen-check
+SIGNOFF_1.2 := signoff/$(TOP)_1_2.toml $(BUILD)/signoff/eco12_full own-checks-eco12 eco12-frozen-check
+SIGNOFF_OUT := $(word 2,$(SIGNOFF_1.0))
+ECO_SIGNOFF_OUT := $(word 2,$(SIGNOFF_1.1))
+ECO12_SIGNOFF_OUT := $(word 2,$(SIGNOFF_1.2))
 
 .PHONY: signoff
 
@@ -42,15 +51,18 @@ $(VIEWS_LANE_TIMING)/%_func.txt: $(VIEWS_MANIFEST) scripts/clock_lanes.tcl const
 	    OUTPUT=$@ $(VIEWS_TIMER) scripts/clock_lanes.tcl > $(VIEWS_LANE_TIMING)/$*_func.log 2>&1 \
 	    || { tail -20 $(VIEWS_LANE_TIMING)/$*_func.log; echo "FAIL  timer: no lane figures at $*"; false; }
 
-# The whole sign-off of both releases, one run at a time: release 1.0 and then the ECO of release 1.1. The own
-# checks run on both layouts even when a run fails, and any failure fails the target. The command's lines hold
-# no recursive make, so that make -n only prints them.
-signoff: $(FINAL_GDS) $(FINAL_NETLIST) $(ECO_FINAL_GDS) $(ECO_FINAL_NETLIST) $(ECO_SRC)/applied
-	@mkdir -p $(dir $(SIGNOFF_OUT)) && rm -f $(SIGNOFF_OUT).failed $(ECO_SIGNOFF_OUT).failed
-	$(PIN) signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || touch $(SIGNOFF_OUT).failed
-	$(PIN) signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
-	    || touch $(ECO_SIGNOFF_OUT).failed
-	$(MAKE) --no-print-directory own-checks || touch $(SIGNOFF_OUT).failed
-	$(MAKE) --no-print-directory own-checks-eco eco-frozen-check || touch $(ECO_SIGNOFF_OUT).failed
-	@! test -f $(SIGNOFF_OUT).failed || { echo "release 1.0: the sign-off or an own check failed, see $(SIGNOFF_OUT)"; false; }
-	@! test -f $(ECO_SIGNOFF_OUT).failed || { echo "release 1.1: the sign-off or an own check failed, see $(ECO_SIGNOFF_OUT)"; false; }
+# The whole sign-off, one run at a time. The layouts of releases 1.0 and 1.1 are rebuilt and must match the
+# fingerprints of their releases. The own checks run on each layout even when its run fails, and any failure fails
+# the target.
+signoff: $(FINAL_GDS) $(FINAL_NETLIST) $(ECO_FINAL_GDS) $(ECO_FINAL_NETLIST) $(ECO12_FINAL_GDS) $(ECO12_FINAL_NETLIST) \
+    $(ECO_SRC)/applied $(ECO12_SRC)/applied
+	sha256sum --check --strict flow/releases.sha256
+	@failed=""; for release in $(SIGNOFF_RELEASES); do \
+	    case $$release in 1.0) set -- $(SIGNOFF_1.0);; 1.1) set -- $(SIGNOFF_1.1);; 1.2) set -- $(SIGNOFF_1.2);; \
+	        *) echo "no release $$release"; exit 1;; esac; \
+	    config=$$1; out=$$2; shift 2; mkdir -p $$(dirname $$out); \
+	    echo "release $$release: signoff run $$config --out $$out"; \
+	    $(PIN) signoff run $$config -j $(SIGNOFF_JOBS) --out $$out $(SIGNOFF_ARGS) || failed="$$failed $$release"; \
+	    $(MAKE) --no-print-directory $$@ || failed="$$failed $$release"; \
+	done; \
+	[ -z "$$failed" ] || { echo "the sign-off or an own check failed for release$$failed"; false; }
