@@ -1,0 +1,54 @@
+# Repeat of the GDS merge on one final DEF
+#
+# make gds-repeat                two merges of release 1.1's final DEF (build/eco/flow), compared byte for
+#                                byte, and the first against the GDS beside the DEF, record by record and by XOR
+# make gds-repeat RELEASE=1.0    the same on release 1.0 (build/flow)
+# make gds-xor-bad               the record and XOR checks on a copy of the GDS with one shape moved, which
+#                                must both fail
+#
+# Neither target starts the flow. Both read whatever final DEF and GDS the folder holds.
+
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+GDS_LAYOUT_DIR ?= $(BUILD)/flow
+else
+GDS_LAYOUT_DIR ?= $(BUILD)/eco/flow
+endif
+GDS_REPEAT_DIR ?= $(BUILD)/gds_repeat/$(RELEASE)
+GDS_CPUS ?= 13
+GDS_PIN := taskset -c $(GDS_CPUS)
+
+.PHONY: gds-repeat gds-xor-bad
+
+gds-repeat:
+	@test -f $(GDS_LAYOUT_DIR)/final.def && test -f $(GDS_LAYOUT_DIR)/final.gds \
+	    || { echo "FAIL  gds repeat: no final.def and final.gds in $(GDS_LAYOUT_DIR)"; false; }
+	@rm -rf $(GDS_REPEAT_DIR) && mkdir -p $(GDS_REPEAT_DIR)
+	@for run in 1 2; do \
+	    FLOW_HOME=$(FLOW_HOME) $(GDS_PIN) python3 flow/merge_gds.py --def $(GDS_LAYOUT_DIR)/final.def \
+	        --settings flow/settings.tcl --out $(GDS_REPEAT_DIR)/merge$$run.gds > $(GDS_REPEAT_DIR)/merge$$run.log 2>&1 \
+	    || { tail -20 $(GDS_REPEAT_DIR)/merge$$run.log; exit 1; }; done
+	@sha256sum $(GDS_LAYOUT_DIR)/final.def $(GDS_LAYOUT_DIR)/final.gds $(GDS_REPEAT_DIR)/merge*.gds \
+	    | tee $(GDS_REPEAT_DIR)/sha256.txt
+	@cmp $(GDS_REPEAT_DIR)/merge1.gds $(GDS_REPEAT_DIR)/merge2.gds \
+	    && echo "PASS  gds repeat: two merges of $(GDS_LAYOUT_DIR)/final.def give the same bytes" \
+	    || { echo "FAIL  gds repeat: two merges of $(GDS_LAYOUT_DIR)/final.def differ"; false; }
+	@$(GDS_PIN) python3 scripts/gds_records.py $(GDS_LAYOUT_DIR)/final.gds $(GDS_REPEAT_DIR)/merge1.gds \
+	    --ignore BGNLIB,BGNSTR | tee $(GDS_REPEAT_DIR)/records.txt; test $${PIPESTATUS[0]} = 0
+	@$(GDS_PIN) python3 scripts/gds_xor.py $(GDS_LAYOUT_DIR)/final.gds $(GDS_REPEAT_DIR)/merge1.gds \
+	    > $(GDS_REPEAT_DIR)/xor.txt; status=$$?; tail -1 $(GDS_REPEAT_DIR)/xor.txt; test $$status = 0
+
+# The bad input moves the first M3 wire (30/0) of the top cell 36 nm east, so one XY record differs and the
+# XOR finds polygons on that layer alone.
+gds-xor-bad:
+	@test -f $(GDS_LAYOUT_DIR)/final.gds || { echo "FAIL  gds xor bad input: no $(GDS_LAYOUT_DIR)/final.gds"; false; }
+	@mkdir -p $(GDS_REPEAT_DIR)
+	@$(GDS_PIN) python3 scripts/gds_move_shape.py $(GDS_LAYOUT_DIR)/final.gds $(GDS_REPEAT_DIR)/moved.gds
+	@$(GDS_PIN) python3 scripts/gds_records.py $(GDS_LAYOUT_DIR)/final.gds $(GDS_REPEAT_DIR)/moved.gds \
+	    --ignore BGNLIB,BGNSTR > $(GDS_REPEAT_DIR)/records_moved.txt; status=$$?; \
+	    tail -1 $(GDS_REPEAT_DIR)/records_moved.txt; \
+	    test $$status = 1 || { echo "FAIL  gds xor bad input: the record check gave $$status, not 1"; false; }
+	@$(GDS_PIN) python3 scripts/gds_xor.py $(GDS_LAYOUT_DIR)/final.gds $(GDS_REPEAT_DIR)/moved.gds \
+	    > $(GDS_REPEAT_DIR)/xor_moved.txt; status=$$?; tail -1 $(GDS_REPEAT_DIR)/xor_moved.txt; \
+	    test $$status = 1 || { echo "FAIL  gds xor bad input: the XOR gave $$status, not 1"; false; }
+	@echo "PASS  gds xor bad input: both checks fail on the moved shape"
