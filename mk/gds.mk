@@ -3,8 +3,8 @@
 # make gds-repeat                two merges of release 1.1's final DEF (build/eco/flow), compared byte for
 #                                byte, and the first against the GDS beside the DEF, record by record and by XOR
 # make gds-repeat RELEASE=1.0    the same on release 1.0 (build/flow)
-# make gds-xor-bad               the record and XOR checks on a copy of the GDS with one shape moved, which
-#                                must both fail
+# make gds-xor-bad               the record and XOR checks on copies of the GDS with one wire or one pin
+#                                label moved, where both must fail
 #
 # Neither target starts the flow. Both read whatever final DEF and GDS the folder holds.
 
@@ -38,17 +38,22 @@ gds-repeat:
 	@$(GDS_PIN) python3 scripts/gds_xor.py $(GDS_LAYOUT_DIR)/final.gds $(GDS_REPEAT_DIR)/merge1.gds \
 	    > $(GDS_REPEAT_DIR)/xor.txt; status=$$?; tail -1 $(GDS_REPEAT_DIR)/xor.txt; test $$status = 0
 
-# The bad input moves the first M3 wire (30/0) of the top cell 36 nm east, so one XY record differs and the
-# XOR finds polygons on that layer alone.
+# Each bad input moves one element of the top cell 36 nm east and keeps every other byte: the first M3 wire
+# (30/0), and then the first M3 pin label (30/2), which only the XOR's text comparison can see.
+GDS_BAD_LAYERS := 30/0 30/2
+
 gds-xor-bad:
 	@test -f $(GDS_LAYOUT_DIR)/final.gds || { echo "FAIL  gds xor bad input: no $(GDS_LAYOUT_DIR)/final.gds"; false; }
 	@mkdir -p $(GDS_REPEAT_DIR)
-	@$(GDS_PIN) python3 scripts/gds_move_shape.py $(GDS_LAYOUT_DIR)/final.gds $(GDS_REPEAT_DIR)/moved.gds
-	@$(GDS_PIN) python3 scripts/gds_records.py $(GDS_LAYOUT_DIR)/final.gds $(GDS_REPEAT_DIR)/moved.gds \
-	    --ignore BGNLIB,BGNSTR > $(GDS_REPEAT_DIR)/records_moved.txt; status=$$?; \
-	    tail -1 $(GDS_REPEAT_DIR)/records_moved.txt; \
-	    test $$status = 1 || { echo "FAIL  gds xor bad input: the record check gave $$status, not 1"; false; }
-	@$(GDS_PIN) python3 scripts/gds_xor.py $(GDS_LAYOUT_DIR)/final.gds $(GDS_REPEAT_DIR)/moved.gds \
-	    > $(GDS_REPEAT_DIR)/xor_moved.txt; status=$$?; tail -1 $(GDS_REPEAT_DIR)/xor_moved.txt; \
-	    test $$status = 1 || { echo "FAIL  gds xor bad input: the XOR gave $$status, not 1"; false; }
-	@echo "PASS  gds xor bad input: both checks fail on the moved shape"
+	@for layer in $(GDS_BAD_LAYERS); do \
+	    moved=$(GDS_REPEAT_DIR)/moved_$${layer/\//_}; \
+	    $(GDS_PIN) python3 scripts/gds_move_shape.py $(GDS_LAYOUT_DIR)/final.gds $$moved.gds --layer $$layer || exit 1; \
+	    $(GDS_PIN) python3 scripts/gds_records.py $(GDS_LAYOUT_DIR)/final.gds $$moved.gds --ignore BGNLIB,BGNSTR \
+	        > $${moved}_records.txt; status=$$?; tail -1 $${moved}_records.txt; \
+	    test $$status = 1 || { echo "FAIL  gds xor bad input: the record check gave $$status on $$layer, not 1"; exit 1; }; \
+	    $(GDS_PIN) python3 scripts/gds_xor.py $(GDS_LAYOUT_DIR)/final.gds $$moved.gds > $${moved}_xor.txt; status=$$?; \
+	    tail -1 $${moved}_xor.txt; \
+	    test $$status = 1 || { echo "FAIL  gds xor bad input: the XOR gave $$status on $$layer, not 1"; exit 1; }; \
+	    rm $$moved.gds; \
+	done
+	@echo "PASS  gds xor bad input: both checks fail on each moved element"
