@@ -72,8 +72,11 @@ def main():
     if empty:
         print(f"merge: left empty, as allowed: {', '.join(empty)}")
 
+    # The library and every structure would carry the time of writing, so two merges of one DEF would differ
+    # in their bytes. The dates are written as zero instead, and the same DEF gives the same file.
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    save.gds2_write_timestamps = False
     save.select_cell(top.cell_index())
     layout.write(args.out, save)
     print(f"merge: {args.out} with {len(used)} cells under {top.name}")
