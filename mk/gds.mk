@@ -1,26 +1,27 @@
 # Repeat of the GDS merge on one final DEF
 #
-# make gds-repeat                two merges of release 1.1's final DEF (build/eco/flow), compared byte for
-#                                byte, and the first against the GDS beside the DEF, record by record and by XOR
-# make gds-repeat RELEASE=1.0    the same on release 1.0 (build/flow)
-# make gds-xor-bad               the record and XOR checks on copies of the GDS with one wire or one pin
+# make gds-repeat RELEASE=1.0    two merges of release 1.0's final DEF (build/flow), compared byte for byte,
+#                                and the first against the GDS beside the DEF, record by record and by XOR
+# make gds-repeat RELEASE=1.1    the same on release 1.1 (build/eco/flow)
+# make gds-xor-bad RELEASE=1.0   the record and XOR checks on copies of that GDS with one wire or one pin
 #                                label moved, where both must fail
 #
-# Neither target starts the flow. Both read whatever final DEF and GDS the folder holds.
+# Without RELEASE both take the views' default release. Neither target starts the flow, and both read whatever
+# final DEF and GDS the folder holds.
 
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.0)
-GDS_LAYOUT_DIR ?= $(BUILD)/flow
-else
-GDS_LAYOUT_DIR ?= $(BUILD)/eco/flow
-endif
-GDS_REPEAT_DIR ?= $(BUILD)/gds_repeat/$(RELEASE)
+# RELEASE is read when a recipe runs, after the views have set its default.
+GDS_LAYOUT_DIR_1.0 := $(BUILD)/flow
+GDS_LAYOUT_DIR_1.1 := $(BUILD)/eco/flow
+GDS_LAYOUT_DIR_1.2 := $(BUILD)/eco_1_2/flow
+GDS_LAYOUT_DIR = $(GDS_LAYOUT_DIR_$(RELEASE))
+GDS_REPEAT_DIR = $(BUILD)/gds_repeat/$(RELEASE)
 GDS_CPUS ?= 13
 GDS_PIN := taskset -c $(GDS_CPUS)
 
 .PHONY: gds-repeat gds-xor-bad
 
 gds-repeat:
+	@test -n "$(GDS_LAYOUT_DIR)" || { echo "FAIL  gds repeat: no layout folder for release $(RELEASE)"; false; }
 	@test -f $(GDS_LAYOUT_DIR)/final.def && test -f $(GDS_LAYOUT_DIR)/final.gds \
 	    || { echo "FAIL  gds repeat: no final.def and final.gds in $(GDS_LAYOUT_DIR)"; false; }
 	@rm -rf $(GDS_REPEAT_DIR) && mkdir -p $(GDS_REPEAT_DIR)
@@ -43,6 +44,7 @@ gds-repeat:
 GDS_BAD_LAYERS := 30/0 30/2
 
 gds-xor-bad:
+	@test -n "$(GDS_LAYOUT_DIR)" || { echo "FAIL  gds xor bad input: no layout folder for release $(RELEASE)"; false; }
 	@test -f $(GDS_LAYOUT_DIR)/final.gds || { echo "FAIL  gds xor bad input: no $(GDS_LAYOUT_DIR)/final.gds"; false; }
 	@mkdir -p $(GDS_REPEAT_DIR)
 	@for layer in $(GDS_BAD_LAYERS); do \
