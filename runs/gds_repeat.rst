@@ -137,7 +137,9 @@ From the run of release 1.1::
     PASS  gds xor: no xor polygon and no unmatched text on 42 layers of ontinyent_sch
 
 A third merge of release 1.0 with another hash seed, another time zone and
-another working folder gave ``323d0512748c`` again.
+another working folder gave ``323d0512748c`` again. The run of release 1.1 was
+repeated after the make targets took their layout folder from the views'
+release, with the same checksums and results.
 
 Bad inputs
 ----------
