@@ -602,23 +602,22 @@ broken.
 Known defects
 -------------
 
-A PIM window can break the device's timing at its start. The window issues
-``ACTAB`` ``T_RP`` after its drain's ``PREA`` or ``PRE`` and the first ``MAC`` or
-``PWR`` ``T_RCD`` later, as "Ontinyent-SCH interface", section PIM windows,
-describes. It does not also wait for ``T_RFC`` since a ``REF`` that was issued
-before the drain, nor for ``T_CCD_L`` since the last normal column command,
-which section Command timing of the interface requires of ``ACTAB`` as an
-``ACT`` and of ``MAC`` and ``PWR`` as column commands. ``T_WTR`` and ``T_RTW``
-were not tried apart from ``T_CCD_L``, so software must treat them the same way. The
-specification's bound on the window length counts ``T_RFC`` in series before
-``T_RCD``, so the design falls short of its specification here. Both releases
-have the defect. The testbench's ``port_window`` runs with ``+window_full_range``
-show it on the RTL, for example an ``ACTAB`` 115 cycles early for ``T_RFC`` of 251
-with ``T_RP`` of 2 (``make sim SIM_RUNS=tb/misses.txt``).
+Releases 1.0 and 1.1 can break the device's timing at the start of a PIM
+window. Their window issues ``ACTAB`` ``T_RP`` after its drain's ``PREA`` or
+``PRE`` and the first ``MAC`` or ``PWR`` ``T_RCD`` later. It does not also wait
+for ``T_RFC`` since a ``REF`` that was issued before the drain, nor for the
+column spacing and turnaround since the last normal column command, which
+section Command timing of "Ontinyent-SCH interface" requires of ``ACTAB`` as
+an ``ACT`` and of ``MAC`` and ``PWR`` as column commands. The testbench of
+release 1.1 shows it with ``make sim SIM_RUNS=tb/misses.txt``, for example an
+``ACTAB`` 115 cycles early for ``T_RFC`` of 251 with ``T_RP`` of 2.
 
-Until a release fixes it, software must program ``T_RFC`` no larger than
-``T_RP``, and ``T_CCD_L``, ``T_WTR`` and ``T_RTW`` each no larger than the sum of
-``T_RP`` and ``T_RCD``, whenever PIM windows are enabled. With these values the
-window's own waits cover the missing ones, and the ``port_window`` runs pass over
-the rest of the 8-bit range. Raising ``T_RP`` to the device's ``T_RFC`` slows every
-row miss, since each ``PRE`` then waits that long before the next ``ACT``.
+With releases 1.0 and 1.1, software must program ``T_RFC`` no larger than
+``T_RP``, and ``T_CCD_L``, ``T_CCD_S``, ``T_WTR`` and ``T_RTW`` each no larger
+than the sum of ``T_RP`` and ``T_RCD``, whenever PIM windows are enabled. With
+these values the window's own waits cover the missing ones. Raising ``T_RP`` to
+the device's ``T_RFC`` slows every row miss, since each ``PRE`` then waits that
+long before the next ``ACT``.
+
+Release 1.2 fixes the defect, and needs no such rule. Software can tell the
+releases apart by ``ID``.

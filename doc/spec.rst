@@ -265,6 +265,94 @@ intake, the queues and the descriptor queues are empty, and its acknowledge
 waits until then. A timer loads its parameter when it starts, so a timing write
 during traffic applies to later commands only.
 
+Every rule of the interface's Command timing table binds the commands of a
+window as it binds normal ones, on all 128 banks of the eight pseudo-channels.
+The table below lists, for each command that a window issues or lets through,
+the rules that bind it, the state that tracks each, and what keeps it. The two
+rows marked as misses were broken by releases 1.0 and 1.1 and are fixed in
+release 1.2. The testbench's window model and pseudo-channel checker check
+every row at the lane pins, and a proof on the 1.2 RTL covers the rules of
+``ACTAB`` and the window's columns (``make eco12-formal``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 26 38
+
+   * - Command
+     - Rule
+     - Tracked by
+     - Kept by
+   * - Drain ``PRE``, ``PREA``
+     - ``T_RAS``, ``T_RTP``, ``T_WR``, same bank
+     - bank table, precharge timer and ``pre_ready``
+     - the drain waits for ``pre_ready`` of every open bank, and the
+       refresh unit for that of its bank
+   * - ``ACTAB``
+     - bank precharged, every bank
+     - bank table, open bits
+     - ``win_ready`` needs every bank closed
+   * - ``ACTAB``
+     - ``T_RP`` since ``PRE`` or ``PREA``, every bank
+     - bank table, row timer and ``row_ready``
+     - ``win_ready`` needs ``row_ready`` of every bank
+   * - ``ACTAB``
+     - ``T_RFC`` since ``REF``, every bank
+     - bank table, row timer, loaded with ``T_RFC`` by the ``REF``
+     - miss of 1.0 and 1.1: the drain's ``PREA`` reloaded the timer with
+       ``T_RP``. Fix: the window raises the drain only once every
+       pseudo-channel reports ``row_idle`` (no refresh running and no row timer
+       left on a closed bank), and ``win_ready`` then holds ``ACTAB``
+   * - ``ACTAB``
+     - ``T_RRD`` and ``T_FAW``, pseudo-channel
+     - timing checker, ``act_ready``
+     - ``win_ready`` needs ``act_ready``
+   * - First ``MAC`` or ``PWR``
+     - ``T_RCD`` since ``ACTAB``
+     - the window's own wait
+     - ``delay_q`` loaded with ``T_RCD - 1`` at ``ACTAB``
+   * - First ``MAC`` or ``PWR``
+     - ``T_CCD_L`` and ``T_CCD_S`` since the last normal column, ``T_WTR``
+       (``MAC``) or ``T_RTW`` (``PWR``) since the last normal write or read
+     - timing checker, ``group_ready``, ``read_ready`` and ``write_ready``
+     - miss of 1.0 and 1.1: not waited for. Fix: the first column waits until
+       every pseudo-channel reports ``col_ready``
+   * - Later ``MAC`` and ``PWR``
+     - ``T_CCD_L`` and ``T_CCD_S`` since the window's last column
+     - the window's own wait
+     - ``delay_q`` loaded with ``max(T_CCD_L, T_CCD_S) - 1``
+   * - Later ``MAC`` and ``PWR``
+     - ``T_WTR``, ``T_RTW``
+     - none needed
+     - a pseudo-channel's columns in one window all go one way, as its lane
+       has one descriptor
+   * - Closing ``PREA``
+     - ``T_RAS`` since ``ACTAB``, ``T_RTP`` or ``T_WR`` since the last column
+     - the window's own waits
+     - ``ras_q`` and the tail wait, the longer of ``T_WR`` and ``T_RTP`` if any
+       lane wrote
+   * - First ``ACT`` or ``REF`` after the window
+     - ``T_RP`` since the closing ``PREA``
+     - bank table, row timer loaded by ``pim_pre``
+     - the window holds traffic ``T_RP`` after the ``PREA``, and the row
+       timers hold it too
+   * - First ``ACT`` after the window
+     - ``T_RRD`` and ``T_FAW`` since ``ACTAB``
+     - timing checker, ``act_ready``, which counts ``pim_act``
+     - the picker's ``act_ready``
+   * - First normal column after the window
+     - ``T_CCD_L``, ``T_CCD_S``, ``T_WTR``, ``T_RTW`` since the last window
+       column
+     - timing checker, which counts ``pim_read`` and ``pim_write``
+     - the picker's ``group_ready``, ``read_ready`` and ``write_ready``
+
+The bits ``row_idle`` and ``col_ready`` are each registered once in the
+pseudo-channel and once in the window, so they may lag the timers by two
+cycles. ``row_idle`` is trusted only ``SETTLE_CYCLES`` after the hold, by when no
+refresh or row command can start unseen, and it includes the cycle of a row
+grant. ``col_ready`` can read ready too early only for a column less than three
+cycles old, and every normal column is at least ``T_RTP + T_RP + T_RCD`` older
+than the window's first column.
+
 A window lasts at most
 
    W = 3 P + 2 T_RP + T_RFC + max(T_RP, T_RRD, T_FAW) + max(T_RCD, C, T_WTR, T_RTW) + 15 C + 20
@@ -963,3 +1051,75 @@ new ones fill the gaps, under names of their own. The bounds come from the patch
 
 Every target of release 1.0 holds on the ECO's layout, as the Targets section
 gives them.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 mends the start of a PIM window, which in releases 1.0 and 1.1
+broke two rows of the rule table under PIM window. The drain's ``PREA``
+reloaded every bank's row timer with ``T_RP`` and so cut short a ``T_RFC`` that
+a refresh had just started, and the window's first column waited only for
+``T_RCD`` after ``ACTAB``, whatever the normal columns before it. Both are fixed
+where they arise, with the timers that the pseudo-channels already keep. Each
+pseudo-channel registers two bits for the window: ``row_idle`` (no refresh
+running, no row grant in the last cycle, and no row timer left on a closed
+bank) and ``col_ready`` (every bank group's column timer and the turnaround
+into the direction of its lane's descriptor have run out). The window raises
+the drain at the end of its settle time only once all eight report
+``row_idle``, and issues its first column only once all eight report
+``col_ready``. The ``ID`` register reads 0x5343_0003.
+
+The fix lives in the window and not in the picker, although the picker issues
+the drain. Changing the picker's drain term would change the next state of
+its row grant registers, whose cones hold the whole row pick of each
+pseudo-channel, and the netlist patch would then copy those cones in all eight
+pseudo-channels. That variant was not synthesized.
+Raising the drain later costs nothing at the picker: normal columns may go on
+during the settle time, and the drain stops them as before.
+
+The patch is made and placed as for release 1.1, on the final database of
+release 1.1, whose cells are all locked. The 1.1 RTL and testbench patches stay
+as they are, and the 1.2 patches in ``eco/`` are applied after them. Synthesis
+of the patched RTL with the release's script and three proof rounds against
+the release 1.1 synthesis name 18 new flops (``row_idle_q`` and ``col_ready_q``
+in each pseudo-channel, and one copy of each in the window) and 21 changed
+registers (the window's ``state_q``, ``delay_q``, ``index_q``, ``col_q`` and
+``drain_q``, and bit 0 of ``read_data_q`` for the new ``ID``). Their cones
+hold 525 gates. The sweep removes 127 gates in the synthesized netlist and
+150 in the release 1.1 netlist, where the layouts had buffered the same cones.
+The 18 flops join chain 8 as one run, after the chain's flop nearest to them,
+so chain 8 holds 912 flops against 877 or 878 in the other core_clk chains,
+and a full shift takes 4% longer than with even chains. The repair on
+extracted wires adds 12 buffers and resizes 8 of the patch's own gates, and no
+lane changed in the lane stages.
+
+The configuration ``ontinyent_sch_1_2`` signs the release off, with the same
+locked limits and a frozen table that starts from the release 1.1 final
+layout. The bounds come from the patch's synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - cells moved
+     - 0
+     - every 1.1 cell is locked
+   * - cells added
+     - 570
+     - 543 cells of the synthesized patch (525 gates and 18 flops), and up to
+       27 repair buffers
+   * - cells removed
+     - 160
+     - 150 gates that the patch sweeps from the release 1.1 netlist (127 of
+       them in the synthesized netlist), and ten for buffers of those cones
+       that a repair could free
+   * - nets rerouted
+     - 1,820
+     - 1,452 nets on the pins of added and removed cells in the synthesized
+       patch, and a quarter more for the clock, scan and repair nets and the
+       neighbours that the router moves
+
+Every target of release 1.0 holds on the layout of release 1.2, as the Targets
+section gives them.
