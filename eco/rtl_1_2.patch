@@ -1,67 +1,75 @@
 --- a/rtl/ontinyent_sch.sv
 +++ b/rtl/ontinyent_sch.sv
-@@ -198,6 +198,7 @@
+@@ -198,6 +198,8 @@
    logic [7:0]      region_block;
    logic [7:0]      refresh_owed;
    logic [7:0]      win_ready;
++  logic [7:0]      row_idle;
 +  logic [7:0]      col_ready;
    logic            win_hold;
    logic            win_drain;
    logic            act_strobe;
-@@ -228,6 +229,7 @@
+@@ -228,6 +230,8 @@
      .region_block   (region_block),
      .refresh_owed   (refresh_owed),
      .win_ready      (win_ready),
++    .row_idle       (row_idle),
 +    .col_ready      (col_ready),
      .win_hold       (win_hold),
      .win_drain      (win_drain),
      .act_strobe     (act_strobe),
-@@ -283,6 +285,7 @@
+@@ -283,6 +287,8 @@
      .init_done      (init_done[1:0]),
      .region_block   (region_block[1:0]),
      .win_ready      (win_ready[1:0]),
++    .row_idle       (row_idle[1:0]),
 +    .col_ready      (col_ready[1:0]),
      .refresh_owed   (refresh_owed[1:0]),
      .head_valid     (head_valid[0]),
      .head_op        (head_op[0]),
-@@ -331,6 +334,7 @@
+@@ -331,6 +337,8 @@
      .init_done      (init_done[3:2]),
      .region_block   (region_block[3:2]),
      .win_ready      (win_ready[3:2]),
++    .row_idle       (row_idle[3:2]),
 +    .col_ready      (col_ready[3:2]),
      .refresh_owed   (refresh_owed[3:2]),
      .head_valid     (head_valid[1]),
      .head_op        (head_op[1]),
-@@ -379,6 +383,7 @@
+@@ -379,6 +387,8 @@
      .init_done      (init_done[5:4]),
      .region_block   (region_block[5:4]),
      .win_ready      (win_ready[5:4]),
++    .row_idle       (row_idle[5:4]),
 +    .col_ready      (col_ready[5:4]),
      .refresh_owed   (refresh_owed[5:4]),
      .head_valid     (head_valid[2]),
      .head_op        (head_op[2]),
-@@ -427,6 +432,7 @@
+@@ -427,6 +437,8 @@
      .init_done      (init_done[7:6]),
      .region_block   (region_block[7:6]),
      .win_ready      (win_ready[7:6]),
++    .row_idle       (row_idle[7:6]),
 +    .col_ready      (col_ready[7:6]),
      .refresh_owed   (refresh_owed[7:6]),
      .head_valid     (head_valid[3]),
      .head_op        (head_op[3]),
 --- a/rtl/sch_channel.sv
 +++ b/rtl/sch_channel.sv
-@@ -38,6 +38,7 @@
+@@ -38,6 +38,8 @@
    output logic [1:0]       init_done,
    output logic [1:0]       region_block,
    output logic [1:0]       win_ready,
++  output logic [1:0]       row_idle,
 +  output logic [1:0]       col_ready,
    output logic [1:0]       refresh_owed,
    output logic             head_valid,
    output logic             head_op,
-@@ -84,6 +85,8 @@
+@@ -84,6 +86,9 @@
        .win_hold    (win_hold),
        .win_drain   (win_drain),
        .win_ready   (win_ready[i]),
++      .row_idle    (row_idle[i]),
 +      .win_write   (head_op),
 +      .col_ready   (col_ready[i]),
        .refresh_owed(refresh_owed[i]),
@@ -80,27 +88,41 @@
      IDLE,
 --- a/rtl/sch_pchan.sv
 +++ b/rtl/sch_pchan.sv
-@@ -30,6 +30,8 @@
+@@ -30,6 +30,9 @@
    input  logic                     win_hold,
    input  logic                     win_drain,
    output logic                     win_ready,
++  output logic                     row_idle,
 +  input  logic                     win_write,
 +  output logic                     col_ready,
    output logic                     refresh_owed,
    input  logic                     pim_act,
    input  logic                     pim_pre,
-@@ -382,6 +384,7 @@
+@@ -382,6 +385,8 @@
    // Status to the intake and the window
    logic idle_q;
    logic win_ready_q;
++  logic row_idle_q;
 +  logic col_ready_q;
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -400,7 +403,19 @@
+@@ -400,7 +405,32 @@
      end
    end
  
++  // The drain's PREA reloads every bank's row timer with T_RP, so the window
++  // raises the drain only once no refresh is running and the row timer of
++  // every closed bank has run out. A REF then keeps its T_RFC to ACTAB. The
++  // row grant term covers the cycle before a REF reaches the bank table.
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      row_idle_q <= 1'b0;
++    end else begin
++      row_idle_q <= !refresh_running && !row_granted && &(bank_open | row_ready);
++    end
++  end
++
 +  // The window's first column waits for the column spacing of every bank
 +  // group, since an all-bank column counts against each, and for the
 +  // turnaround into its own direction, given by win_write.
@@ -114,59 +136,54 @@
 +
    assign idle = idle_q;
    assign win_ready = win_ready_q;
++  assign row_idle = row_idle_q;
 +  assign col_ready = col_ready_q;
  
  endmodule
---- a/rtl/sch_picker.sv
-+++ b/rtl/sch_picker.sv
-@@ -213,7 +213,10 @@
-   end
- 
-   // Drain of every open bank for a PIM window
--  // The drain waits out a column until its precharge timer is loaded.
-+  // The drain waits out a column until its precharge timer is loaded. Its
-+  // PREA reloads the row timer of every bank with T_RP, so it also waits
-+  // until the row timer of every closed bank has run out: a REF issued just
-+  // before keeps its T_RFC to the window's ACTAB.
-   logic drain;
- 
-   assign drain = win_drain
-@@ -221,6 +224,7 @@
-               && !pim_open
-               && |bank_open
-               && &(~bank_open | pre_ready)
-+              && &(bank_open | row_ready)
-               && !row_granted
-               && !col_granted
-               && !issue_valid;
 --- a/rtl/sch_pim_window.sv
 +++ b/rtl/sch_pim_window.sv
-@@ -5,6 +5,8 @@
+@@ -5,6 +5,9 @@
  // unit then holds and drains every pseudo-channel, waits until all eight
  // report win_ready, and strobes the four sequencers in lockstep through
  // ACTAB, the column commands and PREA, releasing traffic T_RP after the PREA.
-+// The first column also waits until all eight report col_ready, which holds
-+// the column spacing and turnaround of the normal columns before the drain.
++// The drain starts once all eight report row_idle, so that a refresh keeps
++// its T_RFC, and the first column waits until all eight report col_ready,
++// which holds the spacing and turnaround after the normal columns.
  module sch_pim_window (
    input  logic            clk,
    input  logic            rst,
-@@ -29,6 +31,7 @@
+@@ -29,6 +32,8 @@
    input  logic [7:0]      region_block,
    input  logic [7:0]      refresh_owed,
    input  logic [7:0]      win_ready,
++  input  logic [7:0]      row_idle,
 +  input  logic [7:0]      col_ready,
  
    output logic            win_hold,
    output logic            win_drain,
-@@ -176,6 +179,7 @@
+@@ -44,9 +49,9 @@
+   output logic            forced_window
+ );
+ 
+-  // win_ready is registered in the pseudo-channels and may not yet show a
+-  // grant made on the edge that raised win_hold, so it is trusted only this
+-  // many cycles after the hold.
++  // win_ready and row_idle are registered in the pseudo-channels and may not
++  // yet show a grant or a refresh started on the edge that raised win_hold,
++  // so they are trusted only this many cycles after the hold.
+   localparam logic [7:0] SETTLE_CYCLES = 8'd4;
+ 
+   // Cycles from a PREA strobe until sets_done is settled in every queue's
+@@ -176,6 +181,8 @@
    logic [7:0] ras_q;
    logic [3:0] index_q;
    logic       ready_q;
++  logic       row_idle_q;
 +  logic       column_ready_q;
    logic       hold_q;
    logic       drain_q;
    logic       act_q;
-@@ -184,11 +188,18 @@
+@@ -184,11 +191,20 @@
  
    assign last_column = index_q == longest_q;
  
@@ -178,14 +195,27 @@
    always_ff @(posedge clk) begin
      if (rst) begin
        ready_q <= 1'b0;
++      row_idle_q <= 1'b0;
 +      column_ready_q <= 1'b0;
      end else begin
        ready_q <= &win_ready;
++      row_idle_q <= &row_idle;
 +      column_ready_q <= &col_ready;
      end
    end
  
-@@ -241,7 +252,7 @@
+@@ -224,8 +240,8 @@
+         end
+ 
+         SETTLE: begin
+-          drain_q <= 1'b1;
+-          if (delay_q == '0) begin
++          if (delay_q == '0 && row_idle_q) begin
++            drain_q <= 1'b1;
+             state_q <= WAIT_READY;
+           end
+         end
+@@ -241,7 +257,7 @@
          end
  
          ACTIVATE, COLUMNS: begin
