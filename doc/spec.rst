@@ -267,19 +267,31 @@ during traffic applies to later commands only.
 
 A window lasts at most
 
-   W = T_RAS + T_RP + T_RFC + T_RCD + 15 T_CCD_L + T_WR + T_RP + 2
+   W = 3 P + 2 T_RP + T_RFC + max(T_RP, T_RRD, T_FAW) + max(T_RCD, C, T_WTR, T_RTW) + 15 C + 20
 
-cycles from its request to its end. This adds the steps in series, starting
-with a refresh in progress on a bank that was opened just before the request.
-The RTL of releases 1.0 and 1.1 falls short of this sequence: its ``ACTAB`` waits
-``T_RP`` after the drain but not ``T_RFC`` after that refresh, as the
-integration notes say under Known defects.
+cycles from its request to its end, where ``P = max(T_RAS, T_WR, T_RTP)`` is the
+longest wait before a ``PRE`` and ``C = max(T_CCD_L, T_CCD_S)`` the spacing of the
+window's columns. The steps are added in series. A refresh in progress at the
+request may have to wait ``P`` to close its bank, then ``T_RP`` and ``T_RFC``. The
+drain's ``PREA`` then waits up to ``P`` for a column issued just before it, and
+``ACTAB`` follows after ``T_RP``, ``T_RRD`` and ``T_FAW``. The first column waits
+for ``T_RCD`` and for the spacing and turnaround after the last normal column,
+15 more columns follow, and the closing ``PREA`` waits up to ``P`` before the
+window ends ``T_RP`` after it. The constant covers the registers between the
+steps, about three cycles each. In releases 1.0 and 1.1 the window is shorter by
+the waits that it skips, as the integration notes say under Known defects.
+
 Since no refresh is owed at the request, the number owed at the end is at most
 ``ceil(W / T_REFI)``, which must not exceed eight. At the reset values (255 for
-every parameter and 219 for ``T_REFI``) W is 5,357 cycles and 25 refreshes would
+every parameter and 219 for ``T_REFI``) W is 5,885 cycles and 27 refreshes would
 be owed, so the reset values are not usable with PIM windows and software must
-program the timing registers first. The bound fails only for a short ``T_REFI`` with long column
-spacing, which software must not program.
+program the timing registers first. The bound fails only for a short ``T_REFI``
+with long timing values, which software must not program.
+
+Normal traffic is not starved by windows. An idle window opens only when no
+normal request is waiting, and a forced one only ``PIM_GAP`` cycles after the
+last window ended, so between two forced windows normal traffic has at least
+``PIM_GAP`` cycles, and each window is bounded by ``W``.
 
 Refinement argument
 ~~~~~~~~~~~~~~~~~~~
