@@ -73,8 +73,8 @@
       "+test=random +seed=2",
       "+test=arbitration,order_span +seed=1",
       "+test=pim +seed=1",
-      "+test=pim +seed=2",
-      "+test=pim_queue,port_window +seed=1",
+      "+test=port_window,pim +seed=2",
+      "+test=port_window,pim_queue +seed=1",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=registers +seed=1",
