@@ -1,0 +1,247 @@
+Release 1.2 testbench
+=====================
+
+The testbench of release 1.2 is the 1.1 testbench with ``eco/tb_1_2.patch``
+applied after the RTL patch of release 1.2. It checks the start of a PIM window
+as "Ontinyent-SCH interface", section PIM windows, now describes it, and the
+``port_window`` program programs the timing registers over their whole 8-bit
+range. Its twelve runs are in ``eco/runs_1_2.txt`` and in the bench plusargs of
+``eco/design_1_2.json``. We built the bench as ``tools/sim.mk`` builds it, from
+a copy of ``rtl/`` and ``tb/`` with the five patches applied in order, on three
+cores. The build took 272 s, the same as the 1.1 testbench on the same cores.
+
+What changed
+------------
+
+Most rules that bind a window's commands were already checked per
+pseudo-channel at the pins, because the device model counts ``ACTAB``, ``MAC``,
+``PWR`` and ``PREA`` against every bank. We added only what was missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Checked in release 1.1
+     - Added in release 1.2
+   * - Drain's ``PRE`` or ``PREA``
+     - ``T_RAS``, ``T_RTP`` and ``T_WR`` on every bank
+     - a ``PREA`` outside a window waits ``T_RFC`` since every ``REF``
+   * - ``ACTAB``
+     - ``T_RP``, ``T_RFC``, ``T_RRD`` and ``T_FAW`` on every bank of every
+       pseudo-channel
+     -
+   * - ``MAC`` and ``PWR``
+     - ``T_RCD``, ``T_CCD_L``, ``T_WTR`` and ``T_RTW`` against every earlier
+       column
+     - ``T_CCD_S`` against every earlier column, normal or all-bank
+   * - First ``MAC`` or ``PWR`` of a window
+     - exactly ``T_RCD`` after ``ACTAB``
+     - at the latest when ``T_RCD`` and the column rules of all eight
+       pseudo-channels allow it
+   * - Later ``MAC`` or ``PWR``
+     - every ``T_CCD_L``, not judged where ``T_CCD_S`` could be longer
+     - every ``T_CCD_L`` or ``T_CCD_S``, whichever is longer
+   * - Closing ``PREA``
+     - ``T_RAS``, ``T_RTP`` and ``T_WR``, at the earliest cycle they allow
+     -
+   * - First normal commands after the window
+     - ``T_RP``, ``T_RRD``, ``T_FAW``, ``T_CCD_L``, ``T_WTR`` and ``T_RTW``
+     - ``T_CCD_S`` after an all-bank column
+   * - ``ID``, in the bench and in the four-state reset run
+     - 0x5343_0002
+     - 0x5343_0003
+
+An all-bank column counts as a column of every bank group, so it is of the same
+group as any other column and of another group too. It therefore meets the
+longer of ``T_CCD_L`` and ``T_CCD_S`` after every column, and holds every later
+column by the same. The interface states this for the window's own columns and
+for the first one after the normal columns, and we apply it to the normal
+columns after the window as well.
+
+``port_window`` no longer keeps ``T_RFC`` within ``T_RP`` or the column spacing
+within the window's path, so ``+window_full_range`` is gone. Six window rounds
+were added after the nine of release 1.1, with short values except a long
+``T_RFC``, long ``T_WTR`` and ``T_RTW``, or long ``T_CCD_L`` and ``T_CCD_S``. Each
+round's ``T_REFI`` comes from the window length bound of "Ontinyent-SCH
+specification", section PIM window. The two runs of ``tb/misses.txt`` now run
+``port_window`` first in two of the twelve runs (``+test=port_window,pim
++seed=2`` and ``+test=port_window,pim_queue +seed=1``). Its log lines up to the
+program change are the same as those of ``+test=port_window`` alone at the
+same seed.
+
+Runs on the release 1.2 RTL
+---------------------------
+
+The RTL is release 1.0 with ``eco/rtl.patch``, ``eco/xcheck.patch`` and
+``eco/rtl_1_2.patch`` (commit 4c213d0), and the testbench is 1.1 with
+``eco/tb_1_2.patch``. Times are wall clock, one run at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Time
+     - Errors
+     - Verdict
+   * - ``+test=workload``
+     - 0.65 s
+     - 0
+     - PASS
+   * - ``+test=idle_activate +seed=1``
+     - 0.80 s
+     - 0
+     - PASS
+   * - ``+test=random,timing_span +seed=1``
+     - 4.88 s
+     - 0
+     - PASS
+   * - ``+test=random +seed=2``
+     - 1.76 s
+     - 0
+     - PASS
+   * - ``+test=arbitration,order_span +seed=1``
+     - 3.19 s
+     - 0
+     - PASS
+   * - ``+test=pim +seed=1``
+     - 1.90 s
+     - 0
+     - PASS
+   * - ``+test=port_window,pim +seed=2``
+     - 2.56 s
+     - 15
+     - FAIL
+   * - ``+test=port_window,pim_queue +seed=1``
+     - 3.05 s
+     - 10
+     - FAIL
+   * - ``+test=resets +seed=1``
+     - 1.11 s
+     - 0
+     - PASS
+   * - ``+test=resets +seed=2``
+     - 2.16 s
+     - 0
+     - PASS
+   * - ``+test=registers +seed=1``
+     - 1.30 s
+     - 0
+     - PASS
+   * - ``+test=cases +seed=1``
+     - 1.07 s
+     - 0
+     - PASS
+
+The four-state reset run of the own checks passed on the same RTL with the
+patched ``xcheck_tb.sv``.
+
+Ten runs pass and the two ``port_window`` runs fail. The RTL was not changed,
+and both runs stay in the bench as misses. Their errors are of two kinds, and
+``pim`` and ``pim_queue`` pass after them.
+
+The window's first column is one cycle late whenever the column rules, rather
+than ``T_RCD``, hold it. This happened in every such window of the rounds (6 of
+22 windows with seed 1, 7 of 22 with seed 2). The interface says that the first
+column comes once ``T_RCD`` and the column rules allow it, so we hold it to that
+cycle. The first case of each run::
+
+    ERROR cycle 54685: first PIM column command of set 3 is 1 cycles late for T_RCD and the column rules
+    ERROR cycle 73029: first PIM column command of set 12 is 1 cycles late for T_RCD and the column rules
+
+Set 3 of seed 1 runs with ``T_CCD_L`` 199, ``T_CCD_S`` 215, ``T_RP`` 7 and ``T_RCD``
+3. This lateness breaks no rule of Command timing. It is a cycle of latency that
+the interface does not allow, and either the RTL or the interface's sentence
+must change.
+
+A read after the window's last ``MAC`` or ``PWR`` is early for ``T_CCD_S`` where
+``T_CCD_S`` is longer than ``T_CCD_L``. It follows the all-bank column by
+``T_CCD_L`` plus one, so the design counts that column only as one of the read's
+own group. The errors fall in the rounds with long column spacing::
+
+    ERROR cycle 98445: PC4 T_CCD_S: RD to bank 5 column 35 is 14 cycles early
+    ERROR cycle 95138: PC2 T_CCD_S: RD to bank 8 column 28 is 32 cycles early
+
+The first is from seed 1 (``T_CCD_L`` 79, ``T_CCD_S`` 94), the second from seed 2
+(``T_CCD_L`` 47, ``T_CCD_S`` 80). Releases 1.0 and 1.1 count the column in the
+same way (below), so this defect is older than the window fix.
+
+The checks on release 1.1
+-------------------------
+
+The same testbench on the RTL of release 1.1 fails five runs. Each new check
+that 1.1 can break fails there. Where a line lies beyond the 40 errors that the
+bench prints, we read it from ``+test=port_window`` at the same seed on a copy of
+this testbench whose print limit was raised, in the build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run
+     - Line
+   * - ``ID``
+     - ``registers +seed=1`` (30 errors), ``resets`` seeds 1 and 2 (11 each), both
+       ``port_window`` runs
+     - ``ERROR cycle 2645: ID: ID reads 53430002``
+   * - Drain's ``PREA`` after ``REF``
+     - ``port_window,pim +seed=2``
+     - ``ERROR cycle 27777: PC3 T_RFC: drain PREA after REF to bank 2 is 252 cycles early``
+   * - ``T_CCD_S`` of a ``MAC``
+     - ``port_window,pim_queue +seed=1``
+     - ``ERROR cycle 54649: PC0 T_CCD_S: MAC column 49 is 35 cycles early``
+   * - ``T_CCD_S`` after the window
+     - ``port_window +seed=2``, beyond the 40 printed
+     - ``ERROR cycle 84109: PC0 T_CCD_S: RD to bank 15 column 8 is 2 cycles early``
+   * - Whole range, ``T_RTW`` at the window's start
+     - ``port_window,pim_queue +seed=1``
+     - ``ERROR cycle 91829: PC1 T_RTW: PWR column 61 is 118 cycles early``
+   * - Whole range, ``T_WTR`` at the window's start
+     - ``port_window +seed=2``, beyond the 40 printed
+     - ``ERROR cycle 80462: PC1 T_WTR: MAC column 27 is 81 cycles early``
+
+The four-state reset run failed on the 1.1 RTL with the patched bench, as it
+should::
+
+    XCHECK FAIL ID read as 53430002
+
+The checks on wrong copies of release 1.2
+-----------------------------------------
+
+Release 1.1 issues its first column exactly ``T_RCD`` after ``ACTAB`` and spaces
+its columns by the longer of ``T_CCD_L`` and ``T_CCD_S``, so it cannot fail the
+bound on the first column, the bound on the column rate or ``T_CCD_S`` between
+the window's own columns. We made a wrong copy of the 1.2 RTL in the build
+folder, not committed, with three faults each chosen by a plusarg, and ran
+``port_window`` seeds 1 and 2 with each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Check
+     - Line
+   * - The first column waits for both turnarounds, whatever its direction
+     - bound on the first column
+     - ``ERROR cycle 103790: first PIM column command of set 19 is 108 cycles late for T_RCD and the column rules`` (seed 1)
+   * - The columns are one cycle apart more where ``T_CCD_S`` is the longer
+     - bound on the column rate
+     - ``ERROR cycle 40529: PIM column command 1 of set 1 is 1 cycles late for T_CCD_L and T_CCD_S`` (seed 2, ``T_CCD_L`` 15, ``T_CCD_S`` 73)
+   * - The columns are ``T_CCD_L`` apart
+     - ``T_CCD_S`` between the window's columns
+     - ``ERROR cycle 40470: PC0 T_CCD_S: PWR column 48 is 58 cycles early`` (seed 2)
+
+Each of the six runs failed.
+
+What was not checked
+--------------------
+
+* ``ACTAB`` is not bounded from above. The request of a window cannot be seen at
+  the pins, so the bench cannot tell when the drain is over.
+* The drain's single-bank ``PRE`` is not held to ``T_RFC``, because the
+  interface states that wait for the ``PREA`` only.
+* Only seeds 1 and 2 of ``port_window`` ran, with 6 and 7 windows whose first
+  column the column rules held.
+* The bench did not run on the netlists of release 1.2, and the mutant and
+  coverage checks of the sign-off were not run with it.
+* The integration notes (section Known defects) do not yet list the two
+  failures above.
