@@ -414,23 +414,26 @@ follows on both pseudo-channels of all four lanes in the same cycle, once every
 bank's activate rules allow it: ``T_RP`` since the drain's ``PRE`` or ``PREA``,
 ``T_RFC`` since a ``REF``, ``T_RRD`` and ``T_FAW``. Each lane then issues its
 descriptor's ``MAC`` or ``PWR`` commands to consecutive columns from the start
-column, modulo 64. The first comes once ``T_RCD`` has passed since ``ACTAB`` and
-the column rules allow it on every pseudo-channel: ``T_CCD_L``, and ``T_CCD_S``
-where that is longer, since the last normal column, ``T_WTR`` before a ``MAC``
-after a ``WR``, and ``T_RTW`` before a ``PWR`` after a ``RD``. The others follow one every
-``T_CCD_L`` cycles, or ``T_CCD_S`` where that is longer. Lanes with fewer
-commands than the longest descriptor of the set leave NOPs. Every lane issues
-``PREA`` in the same cycle, once ``T_RAS`` has passed since ``ACTAB`` and
-``T_RTP`` since the last column command (the longer of ``T_WR`` and ``T_RTP`` if
-any lane issued ``PWR``). The window ends, and normal traffic resumes, ``T_RP``
-cycles after that ``PREA``.
+column, modulo 64. The first comes ``T_RCD`` after ``ACTAB``, unless a column
+rule of the normal columns before it holds it longer on some pseudo-channel:
+``T_CCD_L``, and ``T_CCD_S`` where that is longer, since the last normal column,
+``T_WTR`` before a ``MAC`` after a ``WR``, and ``T_RTW`` before a ``PWR`` after a
+``RD``. It then comes one cycle after the last of those rules allows it. The
+others follow one every ``T_CCD_L`` cycles, or ``T_CCD_S`` where that is
+longer. Lanes with fewer commands than the longest descriptor of the set leave
+NOPs. Every lane issues ``PREA`` in the same cycle, once ``T_RAS`` has passed
+since ``ACTAB`` and, since the last column command, both ``T_RTP`` (the longer
+of ``T_WR`` and ``T_RTP`` if any lane issued ``PWR``) and the window's column
+spacing. The window ends, and normal traffic resumes, ``T_RP`` cycles after
+that ``PREA``.
 
-Releases 1.0 and 1.1 differ at the start of the window. Their drain does not
-wait for ``T_RFC``, their ``ACTAB`` follows ``T_RP`` after the drain, and their
+Releases 1.0 and 1.1 differ at both ends of the window. Their drain does not
+wait for ``T_RFC``, their ``ACTAB`` follows ``T_RP`` after the drain, their
 first column follows ``T_RCD`` after ``ACTAB`` whatever the normal columns
-before it. Software must keep ``T_RFC`` within ``T_RP`` and the column spacing
-within ``T_RP`` plus ``T_RCD`` for them, as "Ontinyent-SCH integration notes",
-section Known defects, gives.
+before it, and their closing ``PREA`` does not wait for the column spacing.
+Software must keep ``T_RFC`` within ``T_RP``, the column spacing within ``T_RP``
+plus ``T_RCD``, and ``T_CCD_S`` within ``T_CCD_L`` for them, as "Ontinyent-SCH
+integration notes", section Known defects, gives.
 
 Registers
 ---------

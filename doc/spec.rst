@@ -268,9 +268,9 @@ during traffic applies to later commands only.
 Every rule of the interface's Command timing table binds the commands of a
 window as it binds normal ones, on all 128 banks of the eight pseudo-channels.
 The table below lists, for each command that a window issues or lets through,
-the rules that bind it, the state that tracks each, and what keeps it. The two
-rows marked as misses were broken by releases 1.0 and 1.1 and are fixed in
-release 1.2. The testbench's window model and pseudo-channel checker check
+the rules that bind it, the state that tracks each, and what keeps it. The
+three rows marked as misses were broken by releases 1.0 and 1.1 and are fixed
+in release 1.2. The testbench's window model and pseudo-channel checker check
 every row at the lane pins, and a proof on the 1.2 RTL covers the rules of
 ``ACTAB`` and the window's columns (``make eco12-formal``).
 
@@ -315,7 +315,8 @@ every row at the lane pins, and a proof on the 1.2 RTL covers the rules of
        (``MAC``) or ``T_RTW`` (``PWR``) since the last normal write or read
      - timing checker, ``group_ready``, ``read_ready`` and ``write_ready``
      - miss of 1.0 and 1.1: not waited for. Fix: the first column waits until
-       every pseudo-channel reports ``col_ready``
+       every pseudo-channel reports ``col_ready``, and so comes one cycle after
+       the rule allows it
    * - Later ``MAC`` and ``PWR``
      - ``T_CCD_L`` and ``T_CCD_S`` since the window's last column
      - the window's own wait
@@ -340,10 +341,15 @@ every row at the lane pins, and a proof on the 1.2 RTL covers the rules of
      - timing checker, ``act_ready``, which counts ``pim_act``
      - the picker's ``act_ready``
    * - First normal column after the window
-     - ``T_CCD_L``, ``T_CCD_S``, ``T_WTR``, ``T_RTW`` since the last window
-       column
+     - ``T_CCD_L``, ``T_WTR``, ``T_RTW`` since the last window column
      - timing checker, which counts ``pim_read`` and ``pim_write``
      - the picker's ``group_ready``, ``read_ready`` and ``write_ready``
+   * - First normal column after the window
+     - ``T_CCD_S`` since the last window column
+     - timing checker, which counts an all-bank column with ``T_CCD_L`` alone
+     - miss of 1.0 and 1.1 where ``T_CCD_S`` is the longer. Fix: the closing
+       ``PREA`` also waits the window's column spacing, and a normal column
+       needs ``T_RP`` and ``T_RCD`` after it
 
 The bits ``row_idle`` and ``col_ready`` are each registered once in the
 pseudo-channel and once in the window, so they may lag the timers by two
@@ -355,7 +361,7 @@ than the window's first column.
 
 A window lasts at most
 
-   W = 3 P + 2 T_RP + T_RFC + max(T_RP, T_RRD, T_FAW) + max(T_RCD, C, T_WTR, T_RTW) + 15 C + 20
+   W = 3 P + 2 T_RP + T_RFC + max(T_RP, T_RRD, T_FAW) + max(T_RCD, C, T_WTR, T_RTW) + 16 C + 20
 
 cycles from its request to its end, where ``P = max(T_RAS, T_WR, T_RTP)`` is the
 longest wait before a ``PRE`` and ``C = max(T_CCD_L, T_CCD_S)`` the spacing of the
@@ -364,14 +370,14 @@ request may have to wait ``P`` to close its bank, then ``T_RP`` and ``T_RFC``. T
 drain's ``PREA`` then waits up to ``P`` for a column issued just before it, and
 ``ACTAB`` follows after ``T_RP``, ``T_RRD`` and ``T_FAW``. The first column waits
 for ``T_RCD`` and for the spacing and turnaround after the last normal column,
-15 more columns follow, and the closing ``PREA`` waits up to ``P`` before the
-window ends ``T_RP`` after it. The constant covers the registers between the
+15 more columns follow, and the closing ``PREA`` waits up to ``P`` or ``C``
+before the window ends ``T_RP`` after it. The constant covers the registers between the
 steps, about three cycles each. In releases 1.0 and 1.1 the window is shorter by
 the waits that it skips, as the integration notes say under Known defects.
 
 Since no refresh is owed at the request, the number owed at the end is at most
 ``ceil(W / T_REFI)``, which must not exceed eight. At the reset values (255 for
-every parameter and 219 for ``T_REFI``) W is 5,885 cycles and 27 refreshes would
+every parameter and 219 for ``T_REFI``) W is 6,140 cycles and 29 refreshes would
 be owed, so the reset values are not usable with PIM windows and software must
 program the timing registers first. The bound fails only for a short ``T_REFI``
 with long timing values, which software must not program.
@@ -1055,43 +1061,49 @@ gives them.
 Release 1.2 ECO
 ---------------
 
-Release 1.2 mends the start of a PIM window, which in releases 1.0 and 1.1
-broke two rows of the rule table under PIM window. The drain's ``PREA``
-reloaded every bank's row timer with ``T_RP`` and so cut short a ``T_RFC`` that
-a refresh had just started, and the window's first column waited only for
-``T_RCD`` after ``ACTAB``, whatever the normal columns before it. Both are fixed
-where they arise, with the timers that the pseudo-channels already keep. Each
+Release 1.2 mends both ends of a PIM window, where releases 1.0 and 1.1 broke
+three rows of the rule table under PIM window. The drain's ``PREA`` reloaded
+every bank's row timer with ``T_RP`` and so cut short a ``T_RFC`` that a
+refresh had just started. The window's first column waited only for ``T_RCD``
+after ``ACTAB``, whatever the normal columns before it. And the timing checkers
+count a window's column against every bank group with ``T_CCD_L`` alone, so
+where ``T_CCD_S`` is longer the first normal column after the window could
+come too soon. Each is fixed with state that the block already keeps. Each
 pseudo-channel registers two bits for the window: ``row_idle`` (no refresh
 running, no row grant in the last cycle, and no row timer left on a closed
 bank) and ``col_ready`` (every bank group's column timer and the turnaround
 into the direction of its lane's descriptor have run out). The window raises
 the drain at the end of its settle time only once all eight report
-``row_idle``, and issues its first column only once all eight report
-``col_ready``. The ``ID`` register reads 0x5343_0003.
+``row_idle``, issues its first column only once all eight report
+``col_ready``, and waits its own column spacing, as well as ``T_RTP`` or
+``T_WR``, before the closing ``PREA``. The ``ID`` register reads 0x5343_0003.
 
-The fix lives in the window and not in the picker, although the picker issues
-the drain. Changing the picker's drain term would change the next state of
-its row grant registers, whose cones hold the whole row pick of each
-pseudo-channel, and the netlist patch would then copy those cones in all eight
-pseudo-channels. That variant was not synthesized.
-Raising the drain later costs nothing at the picker: normal columns may go on
-during the settle time, and the drain stops them as before.
+The fixes live in the window and not in the picker or the timing checkers.
+Changing the picker's drain term would change the next state of its row grant
+registers, whose cones hold the whole row pick of each pseudo-channel, and
+changing the checkers' load for a window's column would change all 32 bank
+group counters. The netlist patch would then copy those cones in all eight
+pseudo-channels. Neither variant was synthesized. Raising the drain later
+costs nothing at the picker: normal columns may go on during the settle time,
+and the drain stops them as before.
 
 The patch is made and placed as for release 1.1, on the final database of
 release 1.1, whose cells are all locked. The 1.1 RTL and testbench patches stay
 as they are, and the 1.2 patches in ``eco/`` are applied after them. Synthesis
 of the patched RTL with the release's script and three proof rounds against
 the release 1.1 synthesis name 18 new flops (``row_idle_q`` and ``col_ready_q``
-in each pseudo-channel, and one copy of each in the window) and 21 changed
-registers (the window's ``state_q``, ``delay_q``, ``index_q``, ``col_q`` and
-``drain_q``, and bit 0 of ``read_data_q`` for the new ``ID``). Their cones
-hold 525 gates. The sweep removes 127 gates in the synthesized netlist and
-150 in the release 1.1 netlist, where the layouts had buffered the same cones.
-The 18 flops join chain 8 as one run, after the chain's flop nearest to them,
-so chain 8 holds 912 flops against 877 or 878 in the other core_clk chains,
-and a full shift takes 4% longer than with even chains. The repair on
-extracted wires adds 12 buffers and resizes 8 of the patch's own gates, and no
-lane changed in the lane stages.
+in each pseudo-channel, and one copy of each in the window) and 29 changed
+registers (the window's ``state_q``, ``delay_q``, ``index_q``, ``col_q``,
+``drain_q`` and ``tail_wait_q``, and bit 0 of ``read_data_q`` for the new
+``ID``). Their cones hold 655 gates. The sweep removes 160 gates in the
+synthesized netlist and 183 in the release 1.1 netlist, where the layouts had
+buffered the same cones. The 18 flops join chain 8 as one run, after the
+chain's flop nearest to them, so chain 8 holds 912 flops against 877 or 878 in
+the other core_clk chains, and a full shift takes 4% longer than with even
+chains. The new ``tail_wait_q`` compare and the read multiplexer's new ``ID``
+bit missed setup on extracted wires, and the repair, with every cell of
+release 1.1 locked, mended them with 48 buffers and new sizes for 14 of the
+patch's own gates. No lane changed in the lane stages.
 
 The configuration ``ontinyent_sch_1_2`` signs the release off, with the same
 locked limits and a frozen table that starts from the release 1.1 final
@@ -1107,17 +1119,17 @@ layout. The bounds come from the patch's synthesis:
      - 0
      - every 1.1 cell is locked
    * - cells added
-     - 570
-     - 543 cells of the synthesized patch (525 gates and 18 flops), and up to
-       27 repair buffers
+     - 740
+     - 673 cells of the synthesized patch (655 gates and 18 flops), and a tenth
+       more for repair buffers
    * - cells removed
-     - 160
-     - 150 gates that the patch sweeps from the release 1.1 netlist (127 of
-       them in the synthesized netlist), and ten for buffers of those cones
+     - 195
+     - 183 gates that the patch sweeps from the release 1.1 netlist (160 of
+       them in the synthesized netlist), and a few for buffers of those cones
        that a repair could free
    * - nets rerouted
-     - 1,820
-     - 1,452 nets on the pins of added and removed cells in the synthesized
+     - 2,080
+     - 1,658 nets on the pins of added and removed cells in the synthesized
        patch, and a quarter more for the clock, scan and repair nets and the
        neighbours that the router moves
 

@@ -58,7 +58,13 @@ if {$setup < 0 || $hold < 0 || $limits > 0} {
     set fill [save_fill $block]
     remove_fillers
     set before [llength [$block getInsts]]
-    foreach inst $release_cells { $inst setDoNotTouch 1 }
+    # The repair's own legalization moves placed neighbours of a new buffer, so the release's cells are locked
+    # from here on as well as untouchable.
+    set locked {}
+    foreach inst $release_cells {
+        $inst setDoNotTouch 1
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED; lappend locked $inst }
+    }
     global_route -start_incremental
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
     if {$limits > 0} { repair_design -slew_margin $ECO_LIMIT_MARGIN -cap_margin $ECO_LIMIT_MARGIN }
@@ -72,11 +78,7 @@ if {$setup < 0 || $hold < 0 || $limits > 0} {
         lappend added $inst
         if {![dict exists $patch_cells [$inst getName]]} { lappend repair_cells [$inst getName] }
     }
-    set locked {}
-    foreach inst $release_cells {
-        $inst setDoNotTouch 0
-        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED; lappend locked $inst }
-    }
+    foreach inst $release_cells { $inst setDoNotTouch 0 }
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
     set touched {}

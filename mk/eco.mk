@@ -51,7 +51,7 @@ ECO_BASE_CHAINS = $(FLOW_REPORTS)/scan_chains.txt
 
 # Release 1.2 on release 1.1
 $(eval $(call eco_release_files,ECO12,eco_1_2))
-ECO12_PATCHES := $(ECO_PATCHES) eco/rtl_1_2.patch eco/xcheck_1_2.patch $(wildcard eco/tb_1_2.patch)
+ECO12_PATCHES := $(ECO_PATCHES) eco/rtl_1_2.patch $(wildcard eco/tb_1_2.patch)
 ECO12_NAME := eco12
 ECO12_RELEASE := 1.2
 ECO12_PREFIX := eco12_

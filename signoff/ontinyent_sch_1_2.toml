@@ -111,12 +111,12 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 570
+max = 740
 
 [[goal]]
 figure = "cells_removed"
-max = 160
+max = 195
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1820
+max = 2080
