@@ -602,22 +602,25 @@ broken.
 Known defects
 -------------
 
-Releases 1.0 and 1.1 can break the device's timing at the start of a PIM
+Releases 1.0 and 1.1 can break the device's timing at both ends of a PIM
 window. Their window issues ``ACTAB`` ``T_RP`` after its drain's ``PREA`` or
 ``PRE`` and the first ``MAC`` or ``PWR`` ``T_RCD`` later. It does not also wait
 for ``T_RFC`` since a ``REF`` that was issued before the drain, nor for the
 column spacing and turnaround since the last normal column command, which
 section Command timing of "Ontinyent-SCH interface" requires of ``ACTAB`` as
-an ``ACT`` and of ``MAC`` and ``PWR`` as column commands. The testbench of
-release 1.1 shows it with ``make sim SIM_RUNS=tb/misses.txt``, for example an
-``ACTAB`` 115 cycles early for ``T_RFC`` of 251 with ``T_RP`` of 2.
+an ``ACT`` and of ``MAC`` and ``PWR`` as column commands. After the window, a
+normal column can follow the last ``MAC`` or ``PWR`` sooner than ``T_CCD_S``
+where that is longer than ``T_CCD_L``. The testbench of release 1.1 shows the
+first two with ``make sim SIM_RUNS=tb/misses.txt``, for example an ``ACTAB``
+115 cycles early for ``T_RFC`` of 251 with ``T_RP`` of 2, and the testbench of
+release 1.2 shows all three on the 1.1 RTL (``runs/bench_1_2.rst``).
 
 With releases 1.0 and 1.1, software must program ``T_RFC`` no larger than
-``T_RP``, and ``T_CCD_L``, ``T_CCD_S``, ``T_WTR`` and ``T_RTW`` each no larger
-than the sum of ``T_RP`` and ``T_RCD``, whenever PIM windows are enabled. With
-these values the window's own waits cover the missing ones. Raising ``T_RP`` to
-the device's ``T_RFC`` slows every row miss, since each ``PRE`` then waits that
-long before the next ``ACT``.
+``T_RP``, ``T_CCD_S`` no larger than ``T_CCD_L``, and ``T_CCD_L``, ``T_WTR`` and
+``T_RTW`` each no larger than the sum of ``T_RP`` and ``T_RCD``, whenever PIM
+windows are enabled. With these values the window's own waits cover the
+missing ones. Raising ``T_RP`` to the device's ``T_RFC`` slows every row miss,
+since each ``PRE`` then waits that long before the next ``ACT``.
 
 Release 1.2 fixes the defect, and needs no such rule. Software can tell the
 releases apart by ``ID``.
