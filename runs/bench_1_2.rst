@@ -165,6 +165,20 @@ The first is from seed 1 (``T_CCD_L`` 79, ``T_CCD_S`` 94), the second from seed 
 (``T_CCD_L`` 47, ``T_CCD_S`` 80). Releases 1.0 and 1.1 count the column in the
 same way (below), so this defect is older than the window fix.
 
+The two findings were then settled, in commit c181d60. The lag of one cycle
+comes from the pseudo-channels' ``col_ready``, which the window registers once
+more, so it is a cycle of latency that the plan allows for a registered
+"every pseudo-channel ready" term. The interface now says that the first
+column comes one cycle after the last column rule allows it, where those rules
+hold it past ``T_RCD``, and the window model bounds it so. The early read is a
+third miss of the rule table, older than the window fix: the RTL now makes the
+closing ``PREA`` wait the window's column spacing as well, so a normal column
+after the window, which also needs ``T_RP`` and ``T_RCD``, meets ``T_CCD_S``.
+The window model's bound on the closing ``PREA`` takes the column spacing in,
+and ``T_REFI`` in ``port_window`` follows the bound with 16 column spacings.
+With these, all twelve runs of ``eco/runs_1_2.txt`` pass on the RTL of that
+commit, run one at a time from one build of the bench.
+
 The checks on release 1.1
 -------------------------
 
@@ -241,7 +255,6 @@ What was not checked
   interface states that wait for the ``PREA`` only.
 * Only seeds 1 and 2 of ``port_window`` ran, with 6 and 7 windows whose first
   column the column rules held.
-* The bench did not run on the netlists of release 1.2, and the mutant and
-  coverage checks of the sign-off were not run with it.
-* The integration notes (section Known defects) do not yet list the two
-  failures above.
+* The bench's runs on the netlists, and the sign-off's mutant and coverage
+  checks, are recorded with the release's sign-off (``runs/eco_1_2.rst``), not
+  here.
