@@ -4,8 +4,10 @@ Ontinyent-SCH design review
 The plan was reviewed before design work began, by working concrete cases
 through it and recomputing its budgets. A second review followed the first fixes
 (rows R2-1 to R2-6), and the plan of the release 1.1 ECO, which adds
-``PIM_FORCED``, was reviewed the same way (rows E-1 to E-7). Every fix below is
-part of the specification. Testbench run
+``PIM_FORCED``, was reviewed the same way (rows E-1 to E-7). The work on release
+1.2 found the faults in rows F-1 to F-11, by its testbench, its builds and
+sign-off runs, and a comparison of GDS builds. Every fix below is part of the
+specification. Testbench run
 names are those of the testbench, and the Murphi models are the two described
 under Ordering in the specification.
 
@@ -266,3 +268,80 @@ under Ordering in the specification.
      - minor
      - ``ID`` reads 0x5343_0002 in release 1.1.
      - testbench run ``registers``, own four-state runs
+   * - F-1
+     - The drain's ``PREA`` reloads every bank's row timer with ``T_RP``, so
+       ``ACTAB`` can come before ``T_RFC`` has passed since a refresh (releases
+       1.0 and 1.1).
+     - serious
+     - The window raises the drain only once every pseudo-channel reports
+       ``row_idle``.
+     - testbench runs ``port_window,pim`` and ``port_window,pim_queue``, proof
+       of ``make eco12-formal``
+   * - F-2
+     - The window's first column waits only ``T_RCD`` after ``ACTAB``, whatever
+       the column spacing and turnaround of the normal columns before it
+       (releases 1.0 and 1.1).
+     - serious
+     - The first column waits until every pseudo-channel reports
+       ``col_ready``.
+     - testbench runs ``port_window,pim`` and ``port_window,pim_queue``, proof
+       of ``make eco12-formal``
+   * - F-3
+     - The timing checkers count a window's column against every bank group
+       with ``T_CCD_L`` alone, so where ``T_CCD_S`` is longer the first normal
+       column after the window is early (releases 1.0 and 1.1).
+     - serious
+     - The closing ``PREA`` also waits the window's column spacing.
+     - testbench runs ``port_window,pim`` and ``port_window,pim_queue``
+   * - F-4
+     - With ``col_ready`` registered, the first column comes one cycle after
+       the column rules allow it, which the interface did not say.
+     - minor
+     - The interface states the cycle, and the window model bounds it.
+     - testbench runs ``port_window,pim`` and ``port_window,pim_queue``
+   * - F-5
+     - The repair's own legalization moved a cell of release 1.1 by one site,
+       although the stage held it as untouchable.
+     - serious
+     - The repair stage locks every cell of the base release before it
+       repairs.
+     - the ECO's repair stage (``check_placement``), sign-off check ``frozen``
+   * - F-6
+     - The frozen table listed the repair's buffers, which are new cells, so
+       the frozen check found no change to match them and failed.
+     - minor
+     - The table counts them in its reason and does not list them.
+     - sign-off check ``frozen``
+   * - F-7
+     - Chain 7 takes the 26 new flops and grows to 903 flops against 877 or
+       878 in the other chains, which lengthens a full shift by 3%.
+     - minor
+     - Accepted, and stated in the specification, because spreading the run
+       would need long scan wires.
+     - own scan shift check on the ECO's netlist
+   * - F-8
+     - Two builds of the GDS from one final DEF differ in their bytes.
+     - minor
+     - The merge writes zero dates in the library and structure headers.
+     - ``make gds-repeat``
+   * - F-9
+     - The new flops, spread over the die, all took the scan enable of one
+       chain flop, whose net then broke its slew limit (0.3245 ns against
+       0.32 at SS, 38 pins).
+     - serious
+     - Each new flop takes the scan enable of its nearest scan flop of release
+       1.1.
+     - sign-off check ``electrical``
+   * - F-10
+     - A copied gate read ``core_rst_n`` straight from the port, which the
+       sign-off requires to meet a buffer first.
+     - serious
+     - A copied logic gate takes an input port through a new buffer.
+     - sign-off check ``electrical`` (port buffers)
+   * - F-11
+     - The cone of the new ``ID`` bit put six new loads on ``address_q[3]``,
+       and the read multiplexer of release 1.1 missed setup by 13 ps after
+       repair.
+     - serious
+     - A base net that gains three or more loads gives them one new buffer.
+     - the ECO's repair stage, sign-off check ``slack``

@@ -1089,21 +1089,33 @@ and the drain stops them as before.
 
 The patch is made and placed as for release 1.1, on the final database of
 release 1.1, whose cells are all locked. The 1.1 RTL and testbench patches stay
-as they are, and the 1.2 patches in ``eco/`` are applied after them. Synthesis
-of the patched RTL with the release's script and three proof rounds against
-the release 1.1 synthesis name 18 new flops (``row_idle_q`` and ``col_ready_q``
-in each pseudo-channel, and one copy of each in the window) and 29 changed
-registers (the window's ``state_q``, ``delay_q``, ``index_q``, ``col_q``,
-``drain_q`` and ``tail_wait_q``, and bit 0 of ``read_data_q`` for the new
-``ID``). Their cones hold 655 gates. The sweep removes 160 gates in the
-synthesized netlist and 183 in the release 1.1 netlist, where the layouts had
-buffered the same cones. The 18 flops join chain 8 as one run, after the
-chain's flop nearest to them, so chain 8 holds 912 flops against 877 or 878 in
-the other core_clk chains, and a full shift takes 4% longer than with even
-chains. The new ``tail_wait_q`` compare and the read multiplexer's new ``ID``
-bit missed setup on extracted wires, and the repair, with every cell of
-release 1.1 locked, mended them with 48 buffers and new sizes for 14 of the
-patch's own gates. No lane changed in the lane stages.
+as they are, and the 1.2 patches in ``eco/`` are applied after them. The
+window's new closing wait, the longer of its precharge wait and its column
+spacing, is taken one register stage after both, because the compare and
+select in one cycle missed setup on extracted wires. Synthesis of the patched
+RTL with the release's script and three proof rounds against the release 1.1
+synthesis name 26 new flops (``row_idle_q`` and ``col_ready_q`` in each
+pseudo-channel, one copy of each in the window, and the window's
+``precharge_wait_q``) and 29 changed registers (the window's ``state_q``,
+``delay_q``, ``index_q``, ``col_q``, ``drain_q`` and ``tail_wait_q``, and bit 0
+of ``read_data_q`` for the new ``ID``). Their cones hold 603 gates. The sweep
+removes 160 gates in the synthesized netlist and 183 in the release 1.1
+netlist, where the layouts had buffered the same cones.
+
+Copied gates join the layout at nets of release 1.1, and a net that gains
+several loads slows the paths that release 1.1 timed on it. The cone of the new
+``ID`` bit decodes the register address again, and its six new loads on
+``address_q[3]`` made the read multiplexer of release 1.1 miss setup by 13 ps
+after repair in a trial build. The patch therefore gives every base net that
+would gain three or more loads one new buffer for them, and an input port that
+a copied logic gate reads a buffer of its own, as the layout's port buffers do
+(34 buffers). Each new flop takes the scan enable of its nearest scan flop of
+release 1.1, since the run of flops spans the die and one enable net would
+break its slew limit with them all. The 26 flops join chain 7 as one run, after
+the chain's flop nearest to them, so chain 7 holds 903 flops against 877 or
+878 in the other core_clk chains, and a full shift takes 3% longer than with
+even chains. Timing on extracted wires then left nothing to repair, and no lane
+changed in the lane stages.
 
 The configuration ``ontinyent_sch_1_2`` signs the release off, with the same
 locked limits and a frozen table that starts from the release 1.1 final
@@ -1119,19 +1131,20 @@ layout. The bounds come from the patch's synthesis:
      - 0
      - every 1.1 cell is locked
    * - cells added
-     - 740
-     - 673 cells of the synthesized patch (655 gates and 18 flops), and a tenth
-       more for repair buffers
+     - 730
+     - 663 cells of the layout patch (603 gates and 26 flops of the
+       synthesized patch, and 34 tap buffers), and a tenth more for repair
+       buffers
    * - cells removed
      - 195
      - 183 gates that the patch sweeps from the release 1.1 netlist (160 of
        them in the synthesized netlist), and a few for buffers of those cones
        that a repair could free
    * - nets rerouted
-     - 2,080
-     - 1,658 nets on the pins of added and removed cells in the synthesized
-       patch, and a quarter more for the clock, scan and repair nets and the
-       neighbours that the router moves
+     - 2,000
+     - 1,600 nets on the pins of added and removed cells in the synthesized
+       patch, and a quarter more for the tap, clock, scan and repair nets and
+       the neighbours that the router moves
 
 Every target of release 1.0 holds on the layout of release 1.2, as the Targets
 section gives them.

@@ -200,15 +200,40 @@ while {[llength $left]} {
     set left [lsearch -all -inline -not -exact $left $next]
     lassign [$next getLocation] at_x at_y
 }
+# Each new flop takes the scan enable of the chain's flop, or with ECO_SCAN_ENABLE = nearest that of the
+# nearest scan flop of the release. Flops spread over the die would otherwise hang many far loads on one
+# enable net and break its slew limit.
+set enables {}
+if {[info exists ::env(ECO_SCAN_ENABLE)] && $::env(ECO_SCAN_ENABLE) eq "nearest"} {
+    set release_flops {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^SDFH} [[$inst getMaster] getName]] && [lsearch -exact $added $inst] < 0} {
+            set net [[$inst findITerm SE] getNet]
+            if {$net ne "NULL"} { lappend release_flops [list $net {*}[$inst getLocation]] }
+        }
+    }
+    foreach flop $run {
+        lassign [$flop getLocation] x y
+        set best ""
+        foreach entry $release_flops {
+            lassign $entry net flop_x flop_y
+            set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} { set best $net; set best_distance $distance }
+        }
+        lappend enables $best
+    }
+} else {
+    foreach flop $run { lappend enables $scan_enable }
+}
 set previous $chain_net
-foreach flop $run {
+foreach flop $run enable $enables {
     [$flop findITerm SI] connect $previous
-    [$flop findITerm SE] connect $scan_enable
+    [$flop findITerm SE] connect $enable
     touch $previous
+    touch $enable
     set previous [[$flop findITerm QN] getNet]
 }
 touch $chain_net
-touch $scan_enable
 $successor_si disconnect
 $successor_si connect $previous
 touch $previous

@@ -174,33 +174,30 @@
    localparam logic [7:0] SETTLE_CYCLES = 8'd4;
  
    // Cycles from a PREA strobe until sets_done is settled in every queue's
-@@ -160,13 +165,23 @@
+@@ -160,13 +165,21 @@
    logic [7:0] column_wait_q;
    logic [7:0] tail_wait_q;
  
 +  // The closing PREA also waits the column spacing. The timing checkers
 +  // count an all-bank column against every bank group with T_CCD_L alone,
 +  // so where T_CCD_S is longer it is the window that keeps it for the first
-+  // normal column after it.
-+  logic [7:0] spacing;
-+  logic [7:0] tail;
-+
-+  assign spacing = t_ccd_l > t_ccd_s ? t_ccd_l : t_ccd_s;
-+  assign tail = any_write && t_wr > t_rtp ? t_wr : t_rtp;
++  // normal column after it. The longer of the two waits is taken a cycle
++  // after both are registered, off the path of their selects.
++  logic [7:0] precharge_wait_q;
 +
    always_ff @(posedge clk) begin
      longest_q <= longest;
      rcd_wait_q <= t_rcd - 8'd1;
      ras_wait_q <= t_ras - 8'd1;
      rp_wait_q <= t_rp - 8'd1;
--    column_wait_q <= (t_ccd_l > t_ccd_s ? t_ccd_l : t_ccd_s) - 8'd1;
+     column_wait_q <= (t_ccd_l > t_ccd_s ? t_ccd_l : t_ccd_s) - 8'd1;
 -    tail_wait_q <= (any_write && t_wr > t_rtp ? t_wr : t_rtp) - 8'd1;
-+    column_wait_q <= spacing - 8'd1;
-+    tail_wait_q <= (tail > spacing ? tail : spacing) - 8'd1;
++    precharge_wait_q <= (any_write && t_wr > t_rtp ? t_wr : t_rtp) - 8'd1;
++    tail_wait_q <= precharge_wait_q > column_wait_q ? precharge_wait_q : column_wait_q;
    end
  
    // Sequence
-@@ -176,6 +191,8 @@
+@@ -176,6 +189,8 @@
    logic [7:0] ras_q;
    logic [3:0] index_q;
    logic       ready_q;
@@ -209,7 +206,7 @@
    logic       hold_q;
    logic       drain_q;
    logic       act_q;
-@@ -184,11 +201,20 @@
+@@ -184,11 +199,20 @@
  
    assign last_column = index_q == longest_q;
  
@@ -230,7 +227,7 @@
      end
    end
  
-@@ -224,8 +250,8 @@
+@@ -224,8 +248,8 @@
          end
  
          SETTLE: begin
@@ -241,7 +238,7 @@
              state_q <= WAIT_READY;
            end
          end
-@@ -241,7 +267,7 @@
+@@ -241,7 +265,7 @@
          end
  
          ACTIVATE, COLUMNS: begin

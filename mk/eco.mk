@@ -41,6 +41,8 @@ ECO_NAME := eco
 ECO_RELEASE := 1.1
 ECO_PREFIX := eco_
 ECO_FILL_PREFIX := ECO_FILLER_
+ECO_SCAN_ENABLE := chain
+ECO_PATCH_ARGS :=
 ECO_FROZEN_TABLE := signoff/ontinyent_sch_eco.frozen.toml
 ECO_FROZEN_ARGS := --start build/flow/final.def
 ECO_BASE_SYNTH = $(SYNTH_NETLIST)
@@ -56,9 +58,11 @@ ECO12_NAME := eco12
 ECO12_RELEASE := 1.2
 ECO12_PREFIX := eco12_
 ECO12_FILL_PREFIX := ECO12_FILLER_
+ECO12_SCAN_ENABLE := nearest
+ECO12_PATCH_ARGS := --buffer-taps
 ECO12_FROZEN_TABLE := signoff/ontinyent_sch_1_2.frozen.toml
 ECO12_FROZEN_ARGS := --start build/eco/flow/final.def --prefix $(ECO12_PREFIX) \
-    --flops "the window's row and column readiness" \
+    --flops "the row and column readiness and the window's precharge wait" \
     --removed-what "the window's sequencing and the ID read"
 ECO12_BASE_SYNTH = $(ECO_SYNTH)
 ECO12_BASE_NETLIST = $(ECO_FINAL_NETLIST)

@@ -18,7 +18,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 740
+max = 730
 
 [[goal]]
 figure = "cells_removed"
@@ -26,4 +26,4 @@ max = 195
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2080
+max = 2000
