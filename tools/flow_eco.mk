@@ -42,14 +42,15 @@ $$($(1)_CHANGED): $$($(1)_SYNTH) $$($(1)_BASE_SYNTH) eco/netlist.py eco/netlist_
 # Edits of the base release's database, from its final netlist
 $$($(1)_EDITS): $$($(1)_CHANGED) $$($(1)_SYNTH) $$($(1)_BASE_NETLIST) eco/netlist.py eco/netlist_patch.py
 	$$(call if_changed,,python3 eco/netlist_patch.py --new $$($(1)_SYNTH) --base $$($(1)_BASE_NETLIST) \
-	    --changed $$($(1)_CHANGED) --prefix $$($(1)_PREFIX) --layout --verilog $$($(1)_PATCH_DIR)/final_patched.v \
+	    --changed $$($(1)_CHANGED) --prefix $$($(1)_PREFIX) $$($(1)_PATCH_ARGS) --layout \
+	    --verilog $$($(1)_PATCH_DIR)/final_patched.v \
 	    --edits $$@ --summary $$($(1)_PATCH_DIR)/summary.txt)
 
 # Layout stages
 $(1)_LAYOUT_ENV = FLOW_HOME=$$(FLOW_HOME) RESULTS_DIR=$$($(1)_RESULTS) REPORTS_DIR=$$($(1)_REPORTS) \
     SDC_FILE=constraints/func.sdc BASE_DB=$$($(1)_BASE_DB) BASE_CHAINS=$$($(1)_BASE_CHAINS) \
     ECO_EDITS=$$($(1)_EDITS) ECO_SUMMARY=$$($(1)_PATCH_DIR)/summary.txt ECO_PREFIX=$$($(1)_PREFIX) \
-    ECO_FILL_PREFIX=$$($(1)_FILL_PREFIX)
+    ECO_FILL_PREFIX=$$($(1)_FILL_PREFIX) ECO_SCAN_ENABLE=$$($(1)_SCAN_ENABLE)
 
 $$($(1)_NAME)-route: $$($(1)_ROUTE_DEF)
 $$($(1)_ROUTE_DEF): $$($(1)_EDITS) $$($(1)_BASE_DEF) flow/settings.tcl eco/layout.tcl
