@@ -1,10 +1,10 @@
 # Placement picture, with the cells that each release added in a colour of its own
 #
 # make placement-picture    doc/placement.png from the final DEFs in PLACEMENT_DEFS, oldest first, whose
-#                           release names are in PLACEMENT_RELEASES (1.0 and 1.1 of this build by default)
+#                           release names are in PLACEMENT_RELEASES (1.0, 1.1 and 1.2 of this build by default)
 
-PLACEMENT_RELEASES ?= 1.0 1.1
-PLACEMENT_DEFS ?= $(BUILD)/flow/final.def $(ECO_FINAL_DEF)
+PLACEMENT_RELEASES ?= 1.0 1.1 1.2
+PLACEMENT_DEFS ?= $(BUILD)/flow/final.def $(ECO_FINAL_DEF) $(ECO12_FINAL_DEF)
 PLACEMENT_PICTURE := doc/placement.png
 PLACEMENT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 PLACEMENT_LEFS := $(foreach vt,R L SL,$(PLACEMENT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
