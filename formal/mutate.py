@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 """Make a mutated copy of one RTL unit for a miter.
 
-    mutate.py NAME OUT.sv
+    mutate.py NAME OUT.sv [--root DIR]
 
-reads the unit from rtl/, applies the edit named NAME, renames the module with
-the suffix _mut and writes OUT.sv. Each edit must match exactly once. Nothing
+reads the unit from rtl/, or from DIR/rtl for a patched release (the copy in
+build/eco_1_2/src), applies the edit named NAME, renames the module with the
+suffix _mut and writes OUT.sv. Each edit must match exactly once. Nothing
 under rtl/ is changed.
 """
+import argparse
 import re
 import sys
 from pathlib import Path
@@ -64,14 +66,35 @@ EDITS = {
     "s4_15": ([("rtl/sch_sram_128x64.sv", "sch_sram_128x64", [
         ("    .wclk     (clk),\n", "    .wclk     (~clk),\n"),
     ])], "the descriptor register file is written on the falling clock edge (seed 4, mutant 15)"),
+
+    # After-reset timers of one bank, for the miter of the release 1.2 pseudo-channel
+    "s2_24": ([("rtl/sch_bank_table.sv", "sch_bank_table", [
+        ("        row_count_q[bank] <= 8'd255;\n",
+         "        row_count_q[(bank == 15) ? 7 : bank] <= 8'd255;\n"),
+    ]), PCHAN_94], "bank 15's reset write of its row timer goes to bank 7 (seed 2, mutant 24), "
+                   "in a copy of sch_pchan"),
+    "s2_107": ([("rtl/sch_bank_table.sv", "sch_bank_table", [
+        ("        row_count_q[bank] <= 8'd255;\n",
+         "        row_count_q[bank] <= (bank == 2) ? row_count_next : 8'd255;\n"),
+    ]), PCHAN_94], "bank 2's row timer takes its next count in reset (seed 2, mutant 107), "
+                   "in a copy of sch_pchan"),
+    "s3_25": ([("rtl/sch_bank_table.sv", "sch_bank_table", [
+        ("        pre_count_q[bank] <= 8'd255;\n",
+         "        pre_count_q[bank] <= (bank == 6) ? 8'hdf : 8'd255;\n"),
+    ]), PCHAN_94], "bank 6's precharge timer resets to 223 (seed 3, mutant 25), in a copy of sch_pchan"),
 }
 
 def main():
-    name, out = sys.argv[1], Path(sys.argv[2])
+    parser = argparse.ArgumentParser()
+    parser.add_argument("name", choices=sorted(EDITS))
+    parser.add_argument("out", type=Path)
+    parser.add_argument("--root", type=Path, default=Path("."))
+    args = parser.parse_args()
+    name, out, root = args.name, args.out, args.root
     units, what = EDITS[name]
-    parts = [f"// Made by formal/mutate.py {name} from rtl/, do not edit: {what}\n"]
+    parts = [f"// Made by formal/mutate.py {name} from {(root / 'rtl').as_posix()}/, do not edit: {what}\n"]
     for source, module, edits in units:
-        text = Path(source).read_text()
+        text = (root / source).read_text()
         for old, new in edits:
             if text.count(old) != 1:
                 sys.exit(f"mutate.py {name}: {old!r} matches {text.count(old)} times in {source}")

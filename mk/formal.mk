@@ -4,6 +4,9 @@
 # make formal-bad         their bad inputs; fails unless each ends FAIL
 # make formal-draws       the proofs of survivors of the draws of seeds 2 to 4, with the pin-cone check
 # make formal-draws-bad   their bad inputs, and the pin-cone check with the scan pins free
+# make formal-draws-1-2   the proofs of three survivors of those draws on the release 1.2 RTL, with
+#                         the pin-cone check on that RTL
+# make formal-draws-1-2-bad   their bad inputs
 #
 # Each proof is one SymbiYosys task, run on one CPU (taskset) with the time
 # limit of its .sby file. The proofs run side by side, on CPUs taken in turn from
@@ -26,12 +29,25 @@ FORMAL_MUTANTS := sch_queue_19=19 sch_queue_19_noclear=19_noclear sch_pchan_94=9
   sch_reset_sync_s3_11=s3_11 sch_pchan_s2_7=s2_7 sch_pchan_s2_7_visible=s2_7_visible \
   sch_pchan_s3_105=s3_105 sch_sram_32x46_s3_13=s3_13 sch_sram_128x64_s4_15=s4_15
 
-.PHONY: formal formal-bad formal-draws formal-draws-bad formal-mutants formal-cones formal-cones-bad
+# Release 1.2: the mutated copies are made from the patched RTL in $(ECO12_SRC)
+FORMAL12_PROOFS := pchan_timer_1_2:s2_24 pchan_timer_1_2:s2_107 pchan_timer_1_2:s3_25
+FORMAL12_BAD := pchan_timer_1_2:s2_24_bad pchan_timer_1_2:s2_107_bad pchan_timer_1_2:s3_25_bad \
+  pchan_timer_1_2:s2_24_outputs pchan_timer_1_2:s2_107_outputs
+FORMAL12_MUTANTS := sch_pchan_s2_24=s2_24 sch_pchan_s2_107=s2_107 sch_pchan_s3_25=s3_25
+
+.PHONY: formal formal-bad formal-draws formal-draws-bad formal-mutants formal-cones formal-cones-bad \
+  formal-mutants-1-2 formal-cones-1-2 formal-draws-1-2 formal-draws-1-2-bad
 
 formal-mutants:
 	@mkdir -p $(FORMAL_DIR)/mutants
 	@set -e; for pair in $(FORMAL_MUTANTS); do \
 	  python3 formal/mutate.py $${pair#*=} $(FORMAL_DIR)/mutants/$${pair%%=*}.sv; \
+	done
+
+formal-mutants-1-2: $(ECO12_SRC)/applied
+	@mkdir -p $(FORMAL_DIR)/mutants
+	@set -e; for pair in $(FORMAL12_MUTANTS); do \
+	  python3 formal/mutate.py $${pair#*=} $(FORMAL_DIR)/mutants/$${pair%%=*}.sv --root $(ECO12_SRC); \
 	done
 
 # $(1): the list of NAME:TASK, $(2): the verdict each must give
@@ -65,17 +81,24 @@ CONE_SOURCES := rtl/sch_pkg.sv $(filter-out rtl/sch_pkg.sv,$(sort $(wildcard rtl
 
 CONE_SCRIPT := hierarchy -top cone_top; proc; flatten; memory_map; opt -fast
 
-# $(1): name, $(2): read_slang options
+CONE12_SOURCES := $(ECO12_RTL_FILES) formal/macro_boxes.sv formal/cone_top.sv
+
+# $(1): name, $(2): read_slang options, $(3): sources if not those of rtl/
 define cone_netlist
 	@mkdir -p $(FORMAL_DIR)
 	taskset -c $(firstword $(FORMAL_CPUS)) yosys -q -l $(FORMAL_DIR)/$(1).log \
-	  -p 'read_slang --top cone_top $(2) $(CONE_SOURCES); $(CONE_SCRIPT); write_json $(FORMAL_DIR)/$(1).json'
+	  -p 'read_slang --top cone_top $(2) $(or $(3),$(CONE_SOURCES)); $(CONE_SCRIPT); write_json $(FORMAL_DIR)/$(1).json'
 endef
 
 formal-cones:
 	$(call cone_netlist,cones,)
 	python3 formal/pin_cones.py $(FORMAL_DIR)/cones.json > $(FORMAL_DIR)/cones.txt
 	@tail -1 $(FORMAL_DIR)/cones.txt
+
+formal-cones-1-2: $(ECO12_SRC)/applied
+	$(call cone_netlist,cones_1_2,,$(CONE12_SOURCES))
+	python3 formal/pin_cones.py $(FORMAL_DIR)/cones_1_2.json > $(FORMAL_DIR)/cones_1_2.txt
+	@tail -1 $(FORMAL_DIR)/cones_1_2.txt
 
 formal-cones-bad:
 	$(call cone_netlist,cones_scan_free,-D SCAN_FREE)
@@ -95,3 +118,9 @@ formal-draws: formal-mutants formal-cones
 
 formal-draws-bad: formal-mutants formal-cones-bad
 	$(call formal_run,$(FORMAL_DRAW_BAD),FAIL)
+
+formal-draws-1-2: formal-mutants-1-2 formal-cones-1-2
+	$(call formal_run,$(FORMAL12_PROOFS),PASS)
+
+formal-draws-1-2-bad: formal-mutants-1-2
+	$(call formal_run,$(FORMAL12_BAD),FAIL)
