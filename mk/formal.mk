@@ -4,7 +4,7 @@
 # make formal-bad         their bad inputs; fails unless each ends FAIL
 # make formal-draws       the proofs of survivors of the draws of seeds 2 to 4, with the pin-cone check
 # make formal-draws-bad   their bad inputs, and the pin-cone check with the scan pins free
-# make formal-draws-1-2   the proofs of three survivors of those draws on the release 1.2 RTL, with
+# make formal-draws-1-2   the proofs of four survivors of those draws on the release 1.2 RTL, with
 #                         the pin-cone check on that RTL
 # make formal-draws-1-2-bad   their bad inputs
 #
@@ -30,9 +30,9 @@ FORMAL_MUTANTS := sch_queue_19=19 sch_queue_19_noclear=19_noclear sch_pchan_94=9
   sch_pchan_s3_105=s3_105 sch_sram_32x46_s3_13=s3_13 sch_sram_128x64_s4_15=s4_15
 
 # Release 1.2: the mutated copies are made from the patched RTL in $(ECO12_SRC)
-FORMAL12_PROOFS := pchan_timer_1_2:s2_24 pchan_timer_1_2:s2_107 pchan_timer_1_2:s3_25
+FORMAL12_PROOFS := pchan_timer_1_2:s2_24 pchan_timer_1_2:s2_107 pchan_timer_1_2:s3_25 region_flight:prove
 FORMAL12_BAD := pchan_timer_1_2:s2_24_bad pchan_timer_1_2:s2_107_bad pchan_timer_1_2:s3_25_bad \
-  pchan_timer_1_2:s2_24_outputs pchan_timer_1_2:s2_107_outputs
+  pchan_timer_1_2:s2_24_outputs pchan_timer_1_2:s2_107_outputs region_flight:bad
 FORMAL12_MUTANTS := sch_pchan_s2_24=s2_24 sch_pchan_s2_107=s2_107 sch_pchan_s3_25=s3_25
 
 .PHONY: formal formal-bad formal-draws formal-draws-bad formal-mutants formal-cones formal-cones-bad \
