@@ -15,6 +15,22 @@ ontinyent_sch,setup_slack_ns,0.028999
 ontinyent_sch,synth_cells,83124
 ontinyent_sch,timed_endpoints,54724
 ontinyent_sch,wire_length_um,567462
+ontinyent_sch_1_2,bench_column_commands_per_kcycle,8000
+ontinyent_sch_1_2,bench_idle_activate_cycles,4
+ontinyent_sch_1_2,cell_area_um2,12595.7
+ontinyent_sch_1_2,core_area_um2,23474.8
+ontinyent_sch_1_2,die_area_um2,24155.4
+ontinyent_sch_1_2,excepted_endpoints,13666
+ontinyent_sch_1_2,exceptions,18
+ontinyent_sch_1_2,hold_slack_ns,0.007728
+ontinyent_sch_1_2,max_delays_ns,1.1
+ontinyent_sch_1_2,multicycles,-1
+ontinyent_sch_1_2,period_ns,1.1111
+ontinyent_sch_1_2,power_mw,92.0443
+ontinyent_sch_1_2,setup_slack_ns,0.028997
+ontinyent_sch_1_2,synth_cells,83728
+ontinyent_sch_1_2,timed_endpoints,54898
+ontinyent_sch_1_2,wire_length_um,580342
 ontinyent_sch_eco,bench_column_commands_per_kcycle,8000
 ontinyent_sch_eco,bench_idle_activate_cycles,4
 ontinyent_sch_eco,cell_area_um2,12544.6
