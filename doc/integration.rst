@@ -13,7 +13,8 @@ registers are in "Ontinyent-SCH interface", and the design and its budgets in
 Figures measured on the layout name the run record that gave them. Most come
 from the layout of release 1.0, which the sixth whole sign-off judged and the
 release run rebuilt unchanged ("Release 1.0"). Release 1.1 changes that layout
-by a functional ECO, and the next section gives what moved. Pin positions,
+by a functional ECO, and release 1.2 changes the layout of 1.1 by another. The
+next sections give what moved. Pin positions,
 supply straps and scan chains are generated with the views from the same final
 database and are given in "Ontinyent-SCH pin table".
 
@@ -68,6 +69,64 @@ scan-mode bypass is the worst shift path. Chain 8 takes the 17 new flops, so a
 full shift is 16 cycles longer. The hand-off views of release 1.1 come from the
 ECO's final database (``make``), and those of release 1.0 still build with
 ``make views RELEASE=1.0``.
+
+Release 1.2
+-----------
+
+Release 1.2 mends both ends of a PIM window (section Known defects), and ``ID``
+reads 0x5343_0003. The register map, every port, pin, pin position, the
+outline, the supply straps and the format of every view are as in release 1.1.
+The window's timing at its ends follows "Ontinyent-SCH interface", section PIM
+windows: the drain's ``PREA`` waits for ``T_RFC`` after a refresh, the first
+column waits for the column rules of the normal columns before it and then
+comes one cycle after they allow it, and the closing ``PREA`` also waits the
+column spacing. Software that kept the rule for releases 1.0 and 1.1 sees
+windows of the same length, and may drop the rule for release 1.2. The change
+was made as an ECO on the release 1.1 database, so no cell of release 1.1
+moved. It added 663 cells and removed 183 ("Release 1.2 ECO").
+
+The figures that moved, from the whole sign-off of release 1.2 against the
+ECO's whole run of release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - placed cells
+     - 92,585
+     - 93,065
+   * - registers
+     - 13,253
+     - 13,279
+   * - setup slack, register to register, func, SS
+     - +41.4 ps
+     - +29.4 ps
+   * - hold slack, FF
+     - +8.0 ps
+     - +7.7 ps
+   * - setup slack, shift mode, SS
+     - +162.2 ps
+     - +164.7 ps
+   * - lane spread at SS
+     - 57.8 ps
+     - 58.9 ps
+   * - longest scan chain
+     - 894 flops (chain 8)
+     - 903 flops (chain 7)
+   * - wire length
+     - 573,140 um
+     - 580,342 um
+   * - power at TT, workload run
+     - 92.0 mW
+     - 92.0 mW
+
+Functional setup (+29.0 ps, a lane), the lane offsets, the static drop and the
+port budgets are unchanged. Chain 7 takes the 26 new flops, so a full shift is
+9 cycles longer than with release 1.1. The hand-off views of release 1.2 come
+from its final database (``make``), and those of releases 1.1 and 1.0 still
+build with ``make views RELEASE=1.1`` and ``RELEASE=1.0``.
 
 Views
 -----

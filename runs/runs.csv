@@ -19,3 +19,6 @@ release-1.0,12,sign-off,92319,0.0290,0.0,0.0080,0,0,14595,release_1_0.rst
 eco-trial-1,12,ECO sign-off without the bench checks,92635,0.0290,0.0,0.0079,0,0,14623,eco_1_1.rst
 eco-record,12,ECO sign-off,92585,0.0290,0.0,0.0080,0,0,14621,eco_1_1.rst
 release-1.1,12,sign-off,92585,0.0290,0.0,0.0080,0,0,14621,release_1_1.rst
+eco12-build-1,12,ECO sign-off without the bench checks,92990,not recorded,not recorded,not recorded,0,0,not recorded,eco_1_2.rst
+eco12-build-2,12,"ECO whole sign-off, stopped after electrical failed",not recorded,not recorded,not recorded,not recorded,not recorded,not run,not recorded,eco_1_2.rst
+eco12-record,12,ECO whole sign-off,93065,0.0290,0.0,0.0077,0,0,14672,eco_1_2.rst
