@@ -157,7 +157,12 @@ from the fourth whole sign-off, which ran on four cores in 37 minutes.
 CI runs lock, design, bench, mutants and coverage on both configurations at each
 landing, so those three simulation checks will run there on the new files.
 
-The draft configuration of release 1.2 passes ``signoff validate`` and was not
-run. Its frozen table is not generated yet, so it is not included, and the
-goals check would fail without the frozen check's figures. Its ECO bounds are
-still those of 1.1.
+Release 1.2's configuration was first run in the repeated form
+(``build/signoff/eco12_rest``, on the first build of its ECO, with ``--only``
+of eight checks) and then in the shared form (its whole run,
+``build/signoff/eco12_full``, on the final build). The checks that read the
+shared modes, ports and exceptions list the same items under the same names in
+both: clocks 16, constrained 19, exceptions 3 and sdc 23, as do frozen 7, ir 2
+and drc 3. Goals lists 7 items in the first run and 8 in the second, because a
+run with ``--only`` measures no bench figures. The two runs judged different
+builds of the layout, so only the item lists, not the figures, are compared.
