@@ -201,6 +201,57 @@ Assumptions
      - every proof
      - as in the record Mutant draws of seeds 2 to 4
 
+The draws on release 1.2
+------------------------
+
+The sign-off's mutant check then ran at the same seeds on the release 1.2
+configuration (``make mutant-draws MUTANT_DRAW_CONFIG=signoff/ontinyent_sch_1_2.toml``),
+which draws from the 1.2 RTL, so the draws are not the same mutants as those
+above, though many fall on the same places. Each draw passed its bars:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - All modules
+     - Control logic
+     - Survivors
+   * - 2
+     - 26 of 30
+     - 19 of 20
+     - 7 (a clock gate's column term), 8 (refresh one cycle sooner), 14 (the
+       acknowledge synchronizer's reset value), 24 (a row timer written into
+       another bank), 108 (PC0's row timers written in every cycle)
+   * - 3
+     - 26 of 30
+     - 17 of 20
+     - 9 (bit 2 of the window's ``T_RP`` wait stuck at 1), 11 (the reset
+       synchronizer's test-mode term), 13 (a register file written on the
+       falling edge), 25 (a precharge timer load bit), 105 (a clock gate held
+       open), 108 (a descriptor read enable), 109 (``region_inflight`` ignored
+       in ``set_ready``)
+   * - 4
+     - 27 of 30
+     - 20 of 20
+     - 13 (the register port's read data register), 15 (a register file
+       written on the falling edge), 20 (bit 0 of ``sets_done`` stuck at 1 in
+       PC3's queue)
+
+Seed 4's mutant 20 survives this draw, while our hand-made copy of it above
+failed two runs. The draw puts the stuck bit into the compare of one queue's
+``order_ready_next`` only, and our copy into every use of ``sets_done`` in that
+queue, so the two are different mutants. The draw's mutant was not traced.
+Two survivors were caught on release 1.1's testbench and RTL: seed 2's mutant
+14, caught then only by a run's time-out, and seed 3's mutant 9, which delays
+the window's release of normal traffic by four cycles and was caught then by
+the owed-refresh check under the old ``port_window`` timing profiles. Mutant 9
+lies in a unit that release 1.2 changes, and it breaks the interface's
+sentence that traffic resumes ``T_RP`` after the closing ``PREA``. The
+testbench does not bound that resumption, since it would have to know when a
+waiting request or owed refresh may first issue, and it gained no such check
+in this release. The others are survivors or places of survivors already
+listed above or in the record Mutant draws of seeds 2 to 4.
+
 What was not checked
 --------------------
 
