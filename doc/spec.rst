@@ -271,8 +271,7 @@ The table below lists, for each command that a window issues or lets through,
 the rules that bind it, the state that tracks each, and what keeps it. The
 three rows marked as misses were broken by releases 1.0 and 1.1 and are fixed
 in release 1.2. The testbench's window model and pseudo-channel checker check
-every row at the lane pins, and a proof on the 1.2 RTL covers the rules of
-``ACTAB`` and the window's columns (``make eco12-formal``).
+every row at the lane pins. No proof covers the table.
 
 .. list-table::
    :header-rows: 1

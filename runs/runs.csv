@@ -22,3 +22,4 @@ release-1.1,12,sign-off,92585,0.0290,0.0,0.0080,0,0,14621,release_1_1.rst
 eco12-build-1,12,ECO sign-off without the bench checks,92990,not recorded,not recorded,not recorded,0,0,not recorded,eco_1_2.rst
 eco12-build-2,12,"ECO whole sign-off, stopped after electrical failed",not recorded,not recorded,not recorded,not recorded,not recorded,not run,not recorded,eco_1_2.rst
 eco12-record,12,ECO whole sign-off,93065,0.0290,0.0,0.0077,0,0,14672,eco_1_2.rst
+release-1.2,12,sign-off,93065,0.0290,0.0,0.0077,0,0,14672,release_1_2.rst
