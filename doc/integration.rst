@@ -80,8 +80,10 @@ The window's timing at its ends follows "Ontinyent-SCH interface", section PIM
 windows: the drain's ``PREA`` waits for ``T_RFC`` after a refresh, the first
 column waits for the column rules of the normal columns before it and then
 comes one cycle after they allow it, and the closing ``PREA`` also waits the
-column spacing. Software that kept the rule for releases 1.0 and 1.1 sees
-windows of the same length, and may drop the rule for release 1.2. The change
+column spacing. Software that keeps the rule for releases 1.0 and 1.1 runs
+correctly on release 1.2 too, and may drop it there. A window of release 1.2
+can last longer than the same window of 1.1, since its drain also waits for the
+row timers of closed banks and its closing ``PREA`` for the column spacing. The change
 was made as an ECO on the release 1.1 database, so no cell of release 1.1
 moved. It added 663 cells and removed 183 ("Release 1.2 ECO").
 
