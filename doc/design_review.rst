@@ -276,7 +276,7 @@ under Ordering in the specification.
      - The window raises the drain only once every pseudo-channel reports
        ``row_idle``.
      - testbench runs ``port_window,pim`` and ``port_window,pim_queue``, and
-       their gate-level runs
+       their gate-level runs; proofs of ``make eco12-formal``
    * - F-2
      - The window's first column waits only ``T_RCD`` after ``ACTAB``, whatever
        the column spacing and turnaround of the normal columns before it
@@ -285,7 +285,7 @@ under Ordering in the specification.
      - The first column waits until every pseudo-channel reports
        ``col_ready``.
      - testbench runs ``port_window,pim`` and ``port_window,pim_queue``, and
-       their gate-level runs
+       their gate-level runs; proofs of ``make eco12-formal``
    * - F-3
      - The timing checkers count a window's column against every bank group
        with ``T_CCD_L`` alone, so where ``T_CCD_S`` is longer the first normal

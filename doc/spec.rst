@@ -271,7 +271,9 @@ The table below lists, for each command that a window issues or lets through,
 the rules that bind it, the state that tracks each, and what keeps it. The
 three rows marked as misses were broken by releases 1.0 and 1.1 and are fixed
 in release 1.2. The testbench's window model and pseudo-channel checker check
-every row at the lane pins. No proof covers the table.
+every row at the lane pins. Proofs on the 1.2 RTL cover the rows of ``ACTAB``
+and of the window's columns in one pseudo-channel (``make eco12-formal``),
+with cycle counters of their own, and fail on the 1.1 RTL.
 
 .. list-table::
    :header-rows: 1
