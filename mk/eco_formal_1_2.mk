@@ -4,11 +4,10 @@
 # make eco12-formal-bad   the rules on the release 1.1 RTL and the wrong rules on 1.2;
 #                         fails unless each is refuted by the rule named with it
 #
-# The RTL copies come from ECO12_SRC (release 1.2) and ECO_SRC (release 1.1),
-# whose applied targets the build provides. Each task runs on one CPU
-# (taskset) with the time limit of the .sby file, one task per CPU at a time.
+# The RTL copies are those of mk/eco.mk, ECO12_SRC (release 1.2) and ECO_SRC
+# (release 1.1). Each task runs on one CPU (taskset) with the time limit of the
+# .sby file, one task per CPU at a time.
 
-ECO12_SRC ?= $(BUILD)/eco_1_2/src
 ECO12_FORMAL_DIR := $(BUILD)/eco12_formal
 ECO12_FORMAL_BAD_DIR := $(BUILD)/eco12_formal_bad
 ECO12_FORMAL_CPUS ?= 11 12
