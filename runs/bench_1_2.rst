@@ -246,6 +246,148 @@ folder, not committed, with three faults each chosen by a plusarg, and ran
 
 Each of the six runs failed.
 
+The end of a window
+-------------------
+
+The interface (section PIM windows) says that the window ends, and normal
+traffic resumes, ``T_RP`` cycles after the closing ``PREA``. No check bounded
+that resumption, so a window that held traffic too long passed every run. The
+mutant draw of seed 3 on release 1.2 left such a survivor, bit 2 of the
+window's ``T_RP`` wait stuck at 1 ("Mutant survivors on the release 1.2
+testbench", section The draws on release 1.2).
+
+The window model now bounds the first command after the window. At the
+closing ``PREA`` it marks each pseudo-channel with an open normal request that
+was accepted before the window's set was placed. Such a request waits for no
+set still to run, and every bank is closed, so it needs an ``ACT``. The first
+row command of that pseudo-channel, ``ACT`` or the ``REF`` of an owed refresh,
+must be at the pins no later than
+
+   max(PREA + T_RP, last activate + T_RRD, fourth last activate + T_FAW) + 1
+
+with ``ACTAB`` counted as an activate and each parameter at the longest value
+that may have been in force. ``T_RFC`` needs no term, because the drain's
+``PREA`` already waited for it and no refresh starts inside a window.
+
+The documents give ``T_RP`` but not the cycle in which the picker sees the
+window's release. The specification (section The pick) has the pickers work
+from registered state, the window ready bits among it, and put a row command
+at the pins one cycle after its grant. We therefore allow one cycle after the
+last rule, the same cycle of a registered release that the interface grants
+the window's first column. It is also the smallest bound that the clean RTL
+meets. Each of the 206 first commands judged below came exactly at it, so a
+bound of ``T_RP`` alone would fail every one by a cycle. The interface does
+not state this cycle yet. In every judged case ``T_RP`` set the bound (``T_RP`` 2 in
+175 of them, 3 to 255 in the other 31), as a copy of the bench in the build
+folder showed by printing the term that set each bound.
+
+Two cases are not judged:
+
+* Requests accepted after the set was placed. They may be region requests
+  that wait for this set or a later one, and the bench does not model which
+  rows the deferred region registers hold at a given time.
+* A pseudo-channel with only an owed refresh. The phase of ``T_REFI`` cannot
+  be seen at the pins, so the bench cannot tell for certain that a refresh is
+  owed, and the documents give no latency from the end of a window to its
+  ``REF``.
+
+A forced window for the next set holds every ``ACT`` from its request on. Its
+request cannot come before the set has waited ``PIM_FORCE`` since it
+completed, nor before ``PIM_GAP`` after this window ended, less the two
+cycles of slack that the ``PIM_FORCED`` model allows. Where that point falls
+at or before the bound, a late first command is counted as left to the next
+window and not failed. An idle window cannot be requested while the request
+is open.
+
+We rebuilt the bench as before, on three cores, in 282 s. The twelve runs on
+the release 1.2 RTL, one at a time from one build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Time
+     - Ends judged
+     - Verdict
+   * - ``+test=workload``
+     - 0.40 s
+     - 0
+     - PASS
+   * - ``+test=idle_activate +seed=1``
+     - 0.83 s
+     - 0
+     - PASS
+   * - ``+test=random,timing_span +seed=1``
+     - 3.93 s
+     - 0
+     - PASS
+   * - ``+test=random +seed=2``
+     - 1.38 s
+     - 0
+     - PASS
+   * - ``+test=arbitration,order_span +seed=1``
+     - 3.93 s
+     - 0
+     - PASS
+   * - ``+test=pim +seed=1``
+     - 2.14 s
+     - 66
+     - PASS
+   * - ``+test=port_window,pim +seed=2``
+     - 2.60 s
+     - 80
+     - PASS
+   * - ``+test=port_window,pim_queue +seed=1``
+     - 3.31 s
+     - 16
+     - PASS
+   * - ``+test=resets +seed=1``
+     - 1.22 s
+     - 21
+     - PASS
+   * - ``+test=resets +seed=2``
+     - 1.40 s
+     - 14
+     - PASS
+   * - ``+test=registers +seed=1``
+     - 1.41 s
+     - 9
+     - PASS
+   * - ``+test=cases +seed=1``
+     - 0.90 s
+     - 0
+     - PASS
+
+Each run prints its count in one line, for example::
+
+    window ends with a request waiting: 80 judged, 80 at the bound, 0 left to a next window
+
+No end was left to a next window on this RTL.
+
+We made two wrong copies of the 1.2 RTL in the build folder, not committed.
+The first has bit 2 of ``rp_wait_q`` stuck at 1, as the draw's mutant 9, so the
+window ends four cycles late wherever bit 2 of ``T_RP - 1`` is clear. The
+second loads the wait with ``T_RP`` instead of ``T_RP - 1``, so every window
+ends exactly one cycle late. Each failed the same six runs, ``pim +seed=1``,
+both ``port_window`` runs, both ``resets`` runs and ``registers +seed=1``,
+and passed the other six. Every error printed was of the new check, 4 cycles
+late on the first copy and 1 cycle late on the second. The first failing run
+in the list is ``pim +seed=1`` on both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - First line of ``+test=pim +seed=1``
+   * - ``rp_wait_q[2]`` stuck at 1
+     - ``ERROR cycle 55343: PC3 first command after the PIM window of set 172 is 4 cycles late for T_RP, T_RRD and T_FAW``
+   * - window one cycle late
+     - ``ERROR cycle 57591: PC3 first command after the PIM window of set 188 is 1 cycles late for T_RP, T_RRD and T_FAW``
+
+On the release 1.1 RTL the new bench fails the same five runs as before, on
+the checks listed above. The new check judged 202 ends there and every first
+command came at the bound, so release 1.1 ends its windows as 1.2 does.
+
 What was not checked
 --------------------
 
@@ -258,3 +400,10 @@ What was not checked
 * The bench's runs on the netlists, and the sign-off's mutant and coverage
   checks, are recorded with the release's sign-off (``runs/eco_1_2.rst``), not
   here.
+* The new check did not run on the netlists. The main build runs the
+  gate-level runs.
+* ``T_RRD`` and ``T_FAW`` never set the bound in these runs, so the cycle
+  allowed after them was not exercised.
+* The sign-off's mutant check was not run again, so we have not seen the draw
+  of seed 3 kill its mutant 9. The copy was written from the draw's
+  description of that mutant and was not compared with the mutated netlist.
