@@ -75,15 +75,19 @@ define eco_release_rules
 .PHONY: $$($(1)_NAME)-src $$($(1)_NAME)-frozen-table $$($(1)_NAME)-frozen-check own-checks-$$($(1)_NAME)
 
 # Patched copies
-# The copy is made afresh whenever a source or a patch changes, so that no file of an earlier copy survives.
+# The copy is made afresh whenever a source or a patch changes, so that no file of an earlier copy survives, and
+# only files whose content differs replace those of the earlier copy. A testbench change then keeps the dates
+# of the RTL files, and synthesis and layout are not redone. The empty recipe makes make read the RTL files'
+# dates again after the copy.
 $$($(1)_NAME)-src: $$($(1)_SRC)/applied
 $$($(1)_SRC)/applied: $$(ECO_SOURCES) $$($(1)_PATCHES)
-	@rm -rf $$($(1)_SRC) && mkdir -p $$($(1)_SRC)
-	@cp -r rtl tb $$($(1)_SRC)/
+	@rm -rf $$($(1)_SRC).new && mkdir -p $$($(1)_SRC).new $$($(1)_SRC)
+	@cp -r rtl tb $$($(1)_SRC).new/
 	@for patch in $$($(1)_PATCHES); do \
-	    patch -d $$($(1)_SRC) -p1 --forward --no-backup-if-mismatch --quiet < $$$$patch || exit 1; done
+	    patch -d $$($(1)_SRC).new -p1 --forward --no-backup-if-mismatch --quiet < $$$$patch || exit 1; done
+	@rsync -rc --delete --exclude /applied $$($(1)_SRC).new/ $$($(1)_SRC)/ && rm -rf $$($(1)_SRC).new
 	@touch $$@
-$$($(1)_RTL_FILES): $$($(1)_SRC)/applied
+$$($(1)_RTL_FILES): $$($(1)_SRC)/applied ;
 
 # Frozen table
 $$($(1)_NAME)-frozen-table: $$($(1)_REPAIR_DEF)
