@@ -425,7 +425,9 @@ NOPs. Every lane issues ``PREA`` in the same cycle, once ``T_RAS`` has passed
 since ``ACTAB`` and, since the last column command, both ``T_RTP`` (the longer
 of ``T_WR`` and ``T_RTP`` if any lane issued ``PWR``) and the window's column
 spacing. The window ends, and normal traffic resumes, ``T_RP`` cycles after
-that ``PREA``.
+that ``PREA``. A pseudo-channel with a normal request waiting that no later set
+holds back then issues its first ``ACT`` or ``REF`` one cycle after ``T_RP``,
+``T_RRD`` and ``T_FAW`` allow it.
 
 Releases 1.0 and 1.1 differ at both ends of the window. Their drain does not
 wait for ``T_RFC``, their ``ACTAB`` follows ``T_RP`` after the drain, their

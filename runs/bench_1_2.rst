@@ -276,8 +276,8 @@ at the pins one cycle after its grant. We therefore allow one cycle after the
 last rule, the same cycle of a registered release that the interface grants
 the window's first column. It is also the smallest bound that the clean RTL
 meets. Each of the 206 first commands judged below came exactly at it, so a
-bound of ``T_RP`` alone would fail every one by a cycle. The interface does
-not state this cycle yet. In every judged case ``T_RP`` set the bound (``T_RP`` 2 in
+bound of ``T_RP`` alone would fail every one by a cycle. The interface now
+states this cycle in the same section. In every judged case ``T_RP`` set the bound (``T_RP`` 2 in
 175 of them, 3 to 255 in the other 31), as a copy of the bench in the build
 folder showed by printing the term that set each bound.
 
