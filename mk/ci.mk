@@ -6,7 +6,7 @@ CI_THIRD_CORES ?= 5
 
 .PHONY: test test-benches test-bench test-bench-eco test-bench-eco12 test-early test-floorplan
 
-test: test-benches model-test formal eco-formal ci-flow ci-equiv test-early test-floorplan
+test: test-benches model-test formal eco-formal eco12-formal ci-flow ci-equiv test-early test-floorplan
 
 # The bench checks of the three releases run side by side, each on a third of the cores, since mutants take most
 # of CI's time.
