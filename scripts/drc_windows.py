@@ -22,6 +22,12 @@ WINDOW_NOTE = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
 HALO_UM = 0.6
 TIGHT_UM = 0.05
 
+# A window at the die's corner has few shapes near its inner edges, so that
+# neither side may come within TIGHT_UM of the halo. Along an axis where that
+# happens, the sides are taken within CORNER_UM, and only when that gives one
+# window at the die's edge.
+CORNER_UM = 0.2
+
 
 class WindowError(Exception):
     pass
@@ -93,13 +99,13 @@ def inner_box(path):
     return die, (right_min * unit, top_min * unit, left_max * unit, bottom_max * unit)
 
 
-def grid_index(low, high, pitch, count):
+def grid_index(low, high, pitch, count, tolerance=TIGHT_UM):
     """Window index along one axis from the inner box's two sides."""
     candidates = []
     from_low = (low + HALO_UM) / pitch
     from_high = (high - HALO_UM) / pitch - 1
     for value in (from_low, from_high):
-        if abs(value - round(value)) * pitch <= TIGHT_UM:
+        if abs(value - round(value)) * pitch <= tolerance:
             candidates.append(round(value))
     if len(set(candidates)) != 1:
         return None
@@ -137,21 +143,88 @@ def read_folder(folder):
 
         column = grid_index(left, right, x_pitch, columns)
         row = grid_index(bottom, top, y_pitch, rows)
+        if column is None:
+            column = grid_index(left, right, x_pitch, columns, CORNER_UM)
+            if column not in (0, columns - 1):
+                column = None
+        if row is None:
+            row = grid_index(bottom, top, y_pitch, rows, CORNER_UM)
+            if row not in (0, rows - 1):
+                row = None
         if column is None or row is None:
             raise WindowError(f"{path}: shapes from x {left:.3f} to {right:.3f}, y {bottom:.3f} to {top:.3f} fit no single window")
         if (column, row) in windows:
             raise WindowError(f"{path}: window column {column} row {row} drawn twice")
         windows[(column, row)] = (round(left, 4), round(bottom, 4), round(right, 4), round(top, 4))
 
-    report.update(folder=folder, columns=columns, rows=rows, windows=windows)
+    report.update(folder=folder, columns=columns, rows=rows, windows=windows, x_pitch=x_pitch, y_pitch=y_pitch)
     return report
+
+
+def macro_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    name = words[1]
+                elif name and words[:1] == ["SIZE"]:
+                    sizes[name] = (float(words[1]), float(words[3]))
+                    name = None
+    if not sizes:
+        raise WindowError("no macro size in the LEF files")
+    return sizes
+
+
+COMPONENT = re.compile(r"-\s+(\S+)\s+(\S+)\s+(?:\+\s+(?!PLACED|FIXED)\S+\s+\S+\s+)*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+
+
+def cell_windows(def_path, prefix, sizes, x_pitch, y_pitch, columns, rows):
+    """Windows that each cell whose name starts with the prefix overlaps, by its placed outline."""
+    with open(def_path) as handle:
+        text = handle.read()
+    unit = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    section = re.search(r"\nCOMPONENTS\s+(\d+)\s*;(.*?)\nEND COMPONENTS", text, re.S)
+    if not unit or not section:
+        raise WindowError(f"{def_path}: no units or no COMPONENTS section")
+    unit = int(unit.group(1))
+    cells = {}
+    for statement in section.group(2).split(";"):
+        if not statement.strip().startswith("-"):
+            continue
+        match = COMPONENT.search(statement)
+        if not match:
+            raise WindowError(f"{def_path}: cannot read component '{statement.strip()[:60]}'")
+        name, master, x, y, orient = match.groups()
+        if not name.startswith(prefix):
+            continue
+        if master not in sizes:
+            raise WindowError(f"{def_path}: no LEF size for {master}")
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        left, bottom = int(x) / unit, int(y) / unit
+        first_column, last_column = int(left // x_pitch), int((left + width - 1e-6) // x_pitch)
+        first_row, last_row = int(bottom // y_pitch), int((bottom + height - 1e-6) // y_pitch)
+        cells[name] = {(column, row) for column in range(first_column, min(last_column, columns - 1) + 1)
+                       for row in range(first_row, min(last_row, rows - 1) + 1)}
+    if not cells:
+        raise WindowError(f"{def_path}: no cell named {prefix}*")
+    return cells
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folders", nargs="+", help="output folders of signoff runs with the drc check")
     parser.add_argument("--map", action="store_true", help="print the unchecked windows of each layout as a grid")
+    parser.add_argument("--cells", metavar="DEF", help="also count the windows that hold the DEF's cells named PREFIX*")
+    parser.add_argument("--prefix", default="eco", help="name prefix of the cells for --cells")
+    parser.add_argument("--lef", nargs="+", default=[], help="LEF files that give the cells' sizes for --cells")
     args = parser.parse_args()
+    if args.cells and not args.lef:
+        parser.error("--cells needs --lef")
 
     try:
         runs = [read_folder(folder) for folder in args.folders]
@@ -189,6 +262,24 @@ def main():
             for row in reversed(range(rows)):
                 line = "".join(str(counts.get((column, row), ".")) for column in range(columns))
                 print(f"  {row:3}  {line}")
+
+        if args.cells:
+            try:
+                cells = cell_windows(args.cells, args.prefix, macro_sizes(args.lef), group[0]["x_pitch"],
+                                     group[0]["y_pitch"], columns, rows)
+            except (OSError, WindowError) as error:
+                print(f"FAIL  drc windows: {error}")
+                return 1
+            held = {}
+            for name, places in cells.items():
+                for place in places:
+                    held.setdefault(place, set()).add(name)
+            unchecked = sorted(place for place in held if place not in seen)
+            alone = {name for name, places in cells.items() if not places & set(seen)}
+            print(f"  {len(cells)} cells {args.prefix}* in {len(held)} windows, {len(held) - len(unchecked)} checked; "
+                  f"{len(alone)} cells lie in no checked window")
+            for column, row in unchecked:
+                print(f"    unchecked: row {row} column {column}, {len(held[(column, row)])} cells")
     return 0
 
 
