@@ -294,6 +294,176 @@ stay unchecked::
 Row 12 column 8 is now checked. Row 7 column 8, with 2 of the ECO's new cells,
 is still unchecked.
 
+Release 1.2
+-----------
+
+The layout is ``build/eco_1_2/flow/final.def`` (sha256 ``0f5a94b05032...``)
+and ``build/eco_1_2/flow/final.gds`` (sha256 ``fb926bf6afc0...``), the release
+run's layout, judged with ``signoff/ontinyent_sch_1_2.toml``. The default draw
+is that of the configuration's whole run in the main build, on the same GDS.
+Ten more draws, seeds 2 to 11, ran on the drc check alone, three at a time on
+three cores each::
+
+    signoff run signoff/ontinyent_sch_1_2.toml --only drc --seed N -j 3 --out build/signoff/drc_1_2_seedN
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Seed
+     - Folder under build/signoff
+     - Windows
+     - Markers beyond the stock rules
+     - Stock markers
+     - drc check
+     - DRC time
+   * - 1.2
+     - default
+     - ``eco12_full``
+     - 52
+     - 0
+     - 23,958
+     - PASS
+     - in the whole run
+   * - 1.2
+     - 2
+     - ``drc_1_2_seed2``
+     - 52
+     - 0
+     - 24,781
+     - PASS
+     - 632 s
+   * - 1.2
+     - 3
+     - ``drc_1_2_seed3``
+     - 52
+     - 0
+     - 24,775
+     - PASS
+     - 633 s
+   * - 1.2
+     - 4
+     - ``drc_1_2_seed4``
+     - 52
+     - 0
+     - 26,956
+     - PASS
+     - 601 s
+   * - 1.2
+     - 5
+     - ``drc_1_2_seed5``
+     - 52
+     - 0
+     - 25,452
+     - PASS
+     - 657 s
+   * - 1.2
+     - 6
+     - ``drc_1_2_seed6``
+     - 52
+     - 0
+     - 26,365
+     - PASS
+     - 683 s
+   * - 1.2
+     - 7
+     - ``drc_1_2_seed7``
+     - 52
+     - 0
+     - 25,432
+     - PASS
+     - 673 s
+   * - 1.2
+     - 8
+     - ``drc_1_2_seed8``
+     - 52
+     - 0
+     - 26,063
+     - PASS
+     - 676 s
+   * - 1.2
+     - 9
+     - ``drc_1_2_seed9``
+     - 52
+     - 0
+     - 26,220
+     - PASS
+     - 664 s
+   * - 1.2
+     - 10
+     - ``drc_1_2_seed10``
+     - 52
+     - 0
+     - 25,357
+     - PASS
+     - 688 s
+   * - 1.2
+     - 11
+     - ``drc_1_2_seed11``
+     - 52
+     - 0
+     - 25,062
+     - PASS
+     - 658 s
+
+Seeds 7 and 11 again drew a corner window as their ``window51.gds``, at the
+north-east and the north-west corner, and the script first stopped on both as
+it had on release 1.1::
+
+    FAIL  drc windows: build/signoff/drc_1_2_seed7/drc/window51.gds: shapes from x 180.295 to 189.243, y 116.539 to 125.812 fit no single window
+    FAIL  drc windows: build/signoff/drc_1_2_seed11/drc/window51.gds: shapes from x 0.096 to 10.042, y 116.549 to 125.812 fit no single window
+
+The rows came out right (row 12), but along x neither side of the shapes'
+inner box came within 0.05 um of a window's halo. The corner windows hold few
+shapes, so their inner edges stop 63 and 75 nm short of it. The script now
+takes such an axis within 0.2 um, and only when that gives a single window at
+the die's edge: column 19 for seed 7 and column 0 for seed 11. The other 558
+windows of the eleven draws map as before by the 0.05 um rule. A copy of seed
+7's folder with ``window51.gds`` moved 0.5 um east still fails, with shapes
+from x 180.795 to 189.743 that fit no single window.
+
+``scripts/drc_windows.py --cells`` now also reads the cells of a DEF whose
+names start with a prefix, places each by its LEF outline, and counts the
+windows that hold them. The eleven draws checked 227 of the 260 windows, and
+33 stay unchecked::
+
+    layout fb926bf6afc0: 227 of 260 windows checked by 11 draws, 33 unchecked
+      row  columns 0 to 19, draws per window, . unchecked
+       12  11....11133..1.21111
+       11  3.16.1...421.24.31.2
+       10  12331..453234121.52.
+        9  .3222114343331522413
+        8  3335322.214334322511
+        7  1.21321513432311263.
+        6  .13224221111662.3.11
+        5  312234344143.2253231
+        4  133321345334334251.1
+        3  4.6636.3143221221623
+        2  11123761124621113322
+        1  43212522135523.13711
+        0  .121132111311113.342
+
+The 637 logic cells that the 1.2 ECO added (``eco12_*``) lie in 93 windows.
+The default draw alone checked 18 of those, and the eleven draws 88. Five
+windows with 13 of those cells stay unchecked, and 12 cells lie in no checked
+window at all (a cell that straddles two windows counts in both)::
+
+    637 cells eco12_* in 93 windows, 88 checked; 12 cells lie in no checked window
+      unchecked: row 3 column 1, 5 cells
+      unchecked: row 3 column 6, 3 cells
+      unchecked: row 8 column 7, 1 cells
+      unchecked: row 5 column 12, 3 cells
+      unchecked: row 6 column 15, 1 cells
+
+The 815 filler cells of the ECO (``ECO12_FILLER_*``) lie in 76 windows, and
+four of them stay unchecked, the first four above. Ten seeded draws have now
+run, the limit that we set for this layout, so the five windows are left
+unchecked. The routing check of the configuration's whole run counts the
+router's own markers over the whole die, and found none (``router_violations``
+0). Row 7 column 8, the window of release 1.1
+that no draw on its layout reached, was checked once on the 1.2 layout, which
+holds its two 1.1 cells unmoved.
+
 Not checked
 -----------
 
@@ -313,3 +483,8 @@ Not checked
   the fourth run's layout and are not counted here.
 * The window positions are read from the shapes in each window file, not from
   the check's own output.
+* On release 1.2, five windows that hold 13 of the ECO's logic cells and 9 of
+  its fillers were not checked by any of the eleven draws.
+* The folders of seeds 7 and 11 on release 1.1 were no longer on disk when the
+  corner rule was added, so those two draws are still not counted in the
+  release 1.1 map.
