@@ -29,6 +29,18 @@
 // equal only where they are read. ANY_START drops the first cycle's reset,
 // and the held-open gate then shows at the outputs from states that the reset
 // never reaches.
+//
+// RELEASE_1_2 takes the release 1.2 pseudo-channel, with its row_idle and
+// col_ready outputs and their registers, and win_write as one more free input.
+`ifdef RELEASE_1_2
+`define PCHAN_1_2_PORTS(k) .row_idle(row_idle[k]), .win_write(win_write), .col_ready(col_ready[k]),
+`define PCHAN_1_2_SAME && `SAME(row_idle_q) && `SAME(col_ready_q)
+`define PCHAN_1_2_OUTPUTS && row_idle[0] == row_idle[1] && col_ready[0] == col_ready[1]
+`else
+`define PCHAN_1_2_PORTS(k)
+`define PCHAN_1_2_SAME
+`define PCHAN_1_2_OUTPUTS
+`endif
 module pchan_gate_miter #(
   parameter int DEPTH = 12
 ) (
@@ -49,6 +61,7 @@ module pchan_gate_miter #(
   input  logic [7:0]       sets_done,
   input  logic             win_hold,
   input  logic             win_drain,
+  input  logic             win_write,
   input  logic             pim_act,
   input  logic             pim_pre,
   input  logic             pim_read,
@@ -61,6 +74,8 @@ module pchan_gate_miter #(
   logic        init_done [2];
   logic        region_block [2];
   logic        win_ready [2];
+  logic        row_idle [2];
+  logic        col_ready [2];
   logic        refresh_owed [2];
   logic [19:0] row_cmd [2];
   logic [15:0] col_cmd [2];
@@ -90,6 +105,7 @@ module pchan_gate_miter #(
     .win_hold    (win_hold), \
     .win_drain   (win_drain), \
     .win_ready   (win_ready[k]), \
+    `PCHAN_1_2_PORTS(k) \
     .refresh_owed(refresh_owed[k]), \
     .pim_act     (pim_act), \
     .pim_pre     (pim_pre), \
@@ -158,7 +174,7 @@ module pchan_gate_miter #(
             && `SAME(u_refresh.owed_any_q) && `SAME(u_refresh.bank_q) && `SAME(u_refresh.busy_q)
             && `SAME(init_count_q) && `SAME(init_pending_q) && `SAME(init_done_q)
             && `SAME(issue_valid_q) && `SAME(issue_write_q) && `SAME(issue_bank_q)
-            && `SAME(issue_left_q) && `SAME(idle_q) && `SAME(win_ready_q);
+            && `SAME(issue_left_q) && `SAME(idle_q) && `SAME(win_ready_q) `PCHAN_1_2_SAME;
   end
 
   // Invariants of the original copy
@@ -229,7 +245,7 @@ module pchan_gate_miter #(
     assert (entry_freed[0] == entry_freed[1] && idle[0] == idle[1] && init_done[0] == init_done[1]
          && region_block[0] == region_block[1] && win_ready[0] == win_ready[1]
          && refresh_owed[0] == refresh_owed[1] && row_cmd[0] == row_cmd[1] && col_cmd[0] == col_cmd[1]
-         && col_report[0] == col_report[1] && col_txid[0] == col_txid[1]);
+         && col_report[0] == col_report[1] && col_txid[0] == col_txid[1] `PCHAN_1_2_OUTPUTS);
 `ifndef OUTPUTS_ONLY
     if (!first_q) begin
       assert (candidates_valid);

@@ -1,15 +1,19 @@
 // Miter of the release 1.2 sch_pchan against a copy whose bank table carries
 // a mutated after-reset timer of one bank (the copies, sch_pchan_mut and
 // sch_bank_table_mut, are made at run time from the patched RTL by
-// formal/mutate.py --root). Three survivors of the draws of seeds 2 and 3 are
-// of this kind:
+// formal/mutate.py --root). Four survivors of the mutant draws are of this
+// kind, numbered here as in the draws on release 1.0:
 //
 //   seed 2, mutant 24   bank 15's reset write of its row timer goes to bank 7,
 //                       so bank 15 keeps its count through the reset
 //   seed 2, mutant 107  bank 2's row timer takes its next count in reset
-//                       instead of 255
+//                       instead of 255 (mutant 108 of the seed 2 draw on
+//                       release 1.2)
 //   seed 3, mutant 25   bank 6's precharge timer resets to 223 instead of 255
 //                       (PRE_TIMER)
+//   default draw, mutant 94
+//                       bank 14's row timer takes its next count in reset
+//                       instead of 255
 //
 // After a core reset every bank counts as open, and nothing reads a timer of
 // an open bank before the after-reset PREA except the drain and the clock

@@ -7,6 +7,8 @@
 // The refresh unit is pseudo-channel 6's (u_channel3.g_pchan[0], where the
 // mutant sits), on bit 6 of refresh_owed. All eight are alike, and the other
 // seven bits are free: a free bit that is high only holds a window back.
+// On release 1.2 (RELEASE_1_2) the window also reads row_idle and col_ready
+// of the eight, which are free here as well.
 module refresh_drain (
   input  logic            clk,
   input  logic            rst,
@@ -29,6 +31,10 @@ module refresh_drain (
   input  logic [7:0]      region_block,
   input  logic [6:0]      other_owed,
   input  logic [7:0]      win_ready,
+`ifdef RELEASE_1_2
+  input  logic [7:0]      row_idle,
+  input  logic [7:0]      col_ready,
+`endif
   // refresh inputs
   input  logic [15:0]     t_refi,
   input  logic            init_done,
@@ -80,6 +86,10 @@ module refresh_drain (
     .region_block   (region_block),
     .refresh_owed   ({other_owed[6], owed, other_owed[5:0]}),
     .win_ready      (win_ready),
+`ifdef RELEASE_1_2
+    .row_idle       (row_idle),
+    .col_ready      (col_ready),
+`endif
     .win_hold       (win_hold),
     .win_drain      (win_drain),
     .act_strobe     (act_strobe),

@@ -4,8 +4,9 @@
 # make formal-bad         their bad inputs; fails unless each ends FAIL
 # make formal-draws       the proofs of survivors of the draws of seeds 2 to 4, with the pin-cone check
 # make formal-draws-bad   their bad inputs, and the pin-cone check with the scan pins free
-# make formal-draws-1-2   the proofs of four survivors of those draws on the release 1.2 RTL, with
-#                         the pin-cone check on that RTL
+# make formal-draws-1-2   the proofs of survivors on the release 1.2 RTL, with the pin-cone check on
+#                         that RTL: four of the draws on release 1.0, and those of the draws on
+#                         release 1.2 whose proofs ran on units that release 1.2 patched
 # make formal-draws-1-2-bad   their bad inputs
 #
 # Each proof is one SymbiYosys task, run on one CPU (taskset) with the time
@@ -29,11 +30,18 @@ FORMAL_MUTANTS := sch_queue_19=19 sch_queue_19_noclear=19_noclear sch_pchan_94=9
   sch_reset_sync_s3_11=s3_11 sch_pchan_s2_7=s2_7 sch_pchan_s2_7_visible=s2_7_visible \
   sch_pchan_s3_105=s3_105 sch_sram_32x46_s3_13=s3_13 sch_sram_128x64_s4_15=s4_15
 
-# Release 1.2: the mutated copies are made from the patched RTL in $(ECO12_SRC)
-FORMAL12_PROOFS := pchan_timer_1_2:s2_24 pchan_timer_1_2:s2_107 pchan_timer_1_2:s3_25 region_flight:prove
+# Release 1.2: the mutated copies are made from the patched RTL in $(ECO12_SRC). The longest
+# proofs come first, so that each batch of three ends about together.
+FORMAL12_PROOFS := pchan_gate_1_2:s3_105 pchan_timer_1_2:default_94 pchan_gate_1_2:s2_7 \
+  pchan_timer_1_2:s2_24 pchan_timer_1_2:s2_107 pchan_timer_1_2:s3_25 region_flight:prove \
+  refresh_drain_1_2:prove
 FORMAL12_BAD := pchan_timer_1_2:s2_24_bad pchan_timer_1_2:s2_107_bad pchan_timer_1_2:s3_25_bad \
-  pchan_timer_1_2:s2_24_outputs pchan_timer_1_2:s2_107_outputs region_flight:bad
-FORMAL12_MUTANTS := sch_pchan_s2_24=s2_24 sch_pchan_s2_107=s2_107 sch_pchan_s3_25=s3_25
+  pchan_timer_1_2:s2_24_outputs pchan_timer_1_2:s2_107_outputs region_flight:bad \
+  pchan_timer_1_2:default_94_bad pchan_timer_1_2:default_94_outputs pchan_gate_1_2:s2_7_bad \
+  pchan_gate_1_2:s2_7_outputs pchan_gate_1_2:s3_105_outputs refresh_drain_1_2:broken
+FORMAL12_MUTANTS := sch_pchan_s2_24=s2_24 sch_pchan_s2_107=s2_107 sch_pchan_s3_25=s3_25 \
+  sch_pchan_94_1_2=94 sch_pchan_s2_7_1_2=s2_7 sch_pchan_s2_7_visible_1_2=s2_7_visible \
+  sch_pchan_s3_105_1_2=s3_105
 
 .PHONY: formal formal-bad formal-draws formal-draws-bad formal-mutants formal-cones formal-cones-bad \
   formal-mutants-1-2 formal-cones-1-2 formal-draws-1-2 formal-draws-1-2-bad
