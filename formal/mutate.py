@@ -82,6 +82,15 @@ EDITS = {
         ("        pre_count_q[bank] <= 8'd255;\n",
          "        pre_count_q[bank] <= (bank == 6) ? 8'hdf : 8'd255;\n"),
     ]), PCHAN_94], "bank 6's precharge timer resets to 223 (seed 3, mutant 25), in a copy of sch_pchan"),
+
+    # Register port, for the miter of the release 1.2 draw's seed 4 mutant 13
+    "s4_13": ([("rtl/sch_csr_port.sv", "sch_csr_port", [
+        ("        IDLE: begin\n          if (csr_req && !acknowledge_sync) begin\n",
+         "        IDLE: begin\n          if (acknowledge_sync && !core_rst) begin\n"
+         "            rdata_q <= write_q ? 32'd0 : acknowledge_data;\n          end\n"
+         "          if (csr_req && !acknowledge_sync) begin\n"),
+    ])], "the read data register of the register port also loads in IDLE "
+         "(seed 4, mutant 13 of the draw on release 1.2)"),
 }
 
 def main():
