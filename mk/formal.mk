@@ -34,11 +34,12 @@ FORMAL_MUTANTS := sch_queue_19=19 sch_queue_19_noclear=19_noclear sch_pchan_94=9
 # proofs come first, so that each batch of three ends about together.
 FORMAL12_PROOFS := pchan_gate_1_2:s3_105 pchan_timer_1_2:default_94 pchan_gate_1_2:s2_7 \
   pchan_timer_1_2:s2_24 pchan_timer_1_2:s2_107 pchan_timer_1_2:s3_25 region_flight:prove \
-  refresh_drain_1_2:prove csr_port_rdata:prove
+  refresh_drain_1_2:prove csr_port_rdata:prove refresh_lag:prove
 FORMAL12_BAD := pchan_timer_1_2:s2_24_bad pchan_timer_1_2:s2_107_bad pchan_timer_1_2:s3_25_bad \
   pchan_timer_1_2:s2_24_outputs pchan_timer_1_2:s2_107_outputs region_flight:bad \
   pchan_timer_1_2:default_94_bad pchan_timer_1_2:default_94_outputs pchan_gate_1_2:s2_7_bad \
-  pchan_gate_1_2:s2_7_outputs pchan_gate_1_2:s3_105_outputs refresh_drain_1_2:broken csr_port_rdata:bad
+  pchan_gate_1_2:s2_7_outputs pchan_gate_1_2:s3_105_outputs refresh_drain_1_2:broken csr_port_rdata:bad \
+  refresh_lag:block refresh_lag:reach
 FORMAL12_MUTANTS := sch_pchan_s2_24=s2_24 sch_pchan_s2_107=s2_107 sch_pchan_s3_25=s3_25 \
   sch_pchan_94_1_2=94 sch_pchan_s2_7_1_2=s2_7 sch_pchan_s2_7_visible_1_2=s2_7_visible \
   sch_pchan_s3_105_1_2=s3_105 sch_csr_port_s4_13=s4_13
