@@ -317,7 +317,8 @@ so a proof of one instance holds for all of them.
      - PC4's refresh ignores ``row_lag``, so a REF can come one cycle sooner
      - ``sch_refresh``, not patched
      - not caught. Shown at the pins as a legal change of latency (below), so
-       it stays a survivor
+       it stays a survivor. The one hazard that the term could guard is proved
+       absent (``refresh_lag``, new)
    * - 2, 14
      - the register port's acknowledge synchronizer resets to 2'b10, with its
        output stage high
@@ -399,8 +400,9 @@ configuration (``PC2 ACTAB of row 32767, set 32 wants row 20``).
 Proofs on the release 1.2 RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make formal-draws-1-2`` now runs these five beside the four of the section
-Proofs, and ``make formal-draws-1-2-bad`` their bad inputs. The harness of
+``make formal-draws-1-2`` now runs these six beside the four of the section
+Proofs, and ``make formal-draws-1-2-bad`` their bad inputs. Five of them prove
+a mutant invisible, and the sixth bounds what seed 2's mutant 8 can change. The harness of
 mutant 27 (``formal/refresh_drain.sv``) and the clock gate miter
 (``formal/pchan_gate_miter.sv``) take the 1.2 ports and registers under the
 define ``RELEASE_1_2``, and the row timer miter of the 1.2 pseudo-channel
@@ -425,19 +427,19 @@ gained a task for mutant 94. The mutated copies are made by
    * - default, 94
      - ``pchan_timer_1_2`` task ``default_94``: the row timer miter of the
        1.2 pseudo-channel on bank 14, k-induction of depth 1
-     - PASS, 58 s
+     - PASS, 66 s
      - without the insertion assumption (``default_94_bad``) step 2, and on
        the outputs alone (``default_94_outputs``) step 3
    * - 2, 7
      - ``pchan_gate_1_2`` task ``s2_7``: the clock gate miter on the 1.2
        pseudo-channel, k-induction of depth 1
-     - PASS, 47 s
+     - PASS, 52 s
      - a gate that also ignores valid entries (``s2_7_bad``) step 3, and on
        the outputs alone (``s2_7_outputs``) step 3
    * - 3, 105
      - ``pchan_gate_1_2`` task ``s3_105``: the same miter with the gate held
        open, z3, k-induction of depth 1
-     - PASS, 108 s
+     - PASS, 122 s
      - without the first cycle's reset, on the outputs alone
        (``s3_105_outputs``) step 1
    * - 4, 13
@@ -450,16 +452,27 @@ gained a task for mutant 94. The mutated copies are made by
        the read data alike.
      - PASS, below 1 s
      - ``csr_rdata`` asserted equal in every cycle (``bad``) fails at step 4
+   * - 2, 8
+     - ``refresh_lag`` task ``prove``: ``sch_picker`` and ``sch_refresh``
+       wired as in the pseudo-channel, every other input free. While the
+       refresh waits to issue its REF, no registered ``ACT`` names its bank
+       and no REF is registered, so ``row_lag`` never guards the refresh's
+       own bank. abc pdr.
+     - PASS, 1 s
+     - the same claim in the refresh's first cycle (``block``) fails at step
+       3, and the claim that no ``ACT`` at all is registered during the wait
+       (``reach``) fails at step 5
 
-On commit d3cd985, ``make formal-draws-1-2 FORMAL_CPUS="12 13 14"`` passed
-all nine proofs in 182 s, and ``make formal-draws-1-2-bad`` ended all 13 bad
-inputs in FAIL in 148 s, against the limit of 300 s for each task (120 s for
-the register port and the false drain invariant). The pin-cone check passed on the 1.2 RTL as before. The
-four earlier proofs gave the verdicts and steps of the section Proofs, in 50 s
-to 56 s and 18 s. Because two harnesses of release 1.0 changed, we also ran
-``make formal`` and ``make formal-bad``, and the proofs and bad inputs of seed
-2's mutant 7 and seed 3's mutant 105 on release 1.0. Each ended as before
-(``refresh_drain`` 1 s, ``pchan_s2_7`` 50 s, ``pchan_s3_105`` 110 s).
+On commit ca1c8f4, ``make formal-draws-1-2 FORMAL_CPUS="12 13 14"`` passed
+all ten proofs in 214 s, and ``make formal-draws-1-2-bad`` ended all 15 bad
+inputs in FAIL in 183 s, against the limit of 300 s for each task (120 s for
+the register port and for the bad inputs of the two abc pdr harnesses). The
+pin-cone check passed on the 1.2 RTL as before. The four earlier proofs gave
+the verdicts and steps of the section Proofs, in 60 s to 69 s and 21 s.
+Because two harnesses of release 1.0 changed, we also ran ``make formal`` and
+``make formal-bad``, and the proofs and bad inputs of seed 2's mutant 7 and
+seed 3's mutant 105 on release 1.0. Each ended as before (``refresh_drain``
+1 s, ``pchan_s2_7`` 50 s, ``pchan_s3_105`` 110 s).
 
 Traces on the 1.2 testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -483,12 +496,13 @@ register transfers in five runs, and mutant 8 changes the row command count of
 To tell the other four apart, we built a directed bench in the build folder,
 which is not committed. It drives the 1.2 RTL and the mutated copy from the
 same pins, follows the 1.2 copy's ``noc_req_ready`` and ``csr_ack``, and
-reports the first cycle at which any output differs. Cycles below count
-rising edges of their own clock from time zero, and both resets are released
-at 100 ns (core_clk edge 90). Each scenario first sets the timing registers to ``T_RCD`` 4,
-``T_RP`` 4, ``T_RAS`` 8, ``T_RRD`` 2, ``T_FAW`` 8, ``T_CCD_L`` 2, ``T_CCD_S``
-1, ``T_WTR`` 2, ``T_RTW`` 2, ``T_RTP`` 2, ``T_WR`` 4 and ``T_RFC`` 8, except
-the one for mutant 14.
+reports the first cycle at which any output differs. With a clean copy in
+place of the mutant, all four scenarios ran with no difference. Cycles below
+count rising edges of their own clock from time zero, and both resets are
+released at 100 ns (core_clk edge 90). Each scenario first sets the timing
+registers to ``T_RCD`` 4, ``T_RP`` 4, ``T_RAS`` 8, ``T_RRD`` 2, ``T_FAW`` 8,
+``T_CCD_L`` 2, ``T_CCD_S`` 1, ``T_WTR`` 2, ``T_RTW`` 2, ``T_RTP`` 2, ``T_WR``
+4 and ``T_RFC`` 8, except the one for mutant 14.
 
 .. list-table::
    :header-rows: 1
@@ -503,7 +517,8 @@ the one for mutant 14.
        PC3 bank 1 row 5, then set 0 (four ``PWR`` descriptors, row 150,
        column 0, one command each), then 20 cycles later, back to back, two
        more reads to PC3 bank 1 row 5 and a read to PC3 bank 0 row 150
-       column 0 (txid 12). The stall falls 40 cycles after the last.
+       column 0 (txid 12). The stall falls 40 cycles after the last is
+       taken.
      - cycle 667, ``lane1_cmd[55:36]``: the mutant's PC3 issues ``ACT`` bank
        0 row 150, then ``RD`` txid 12 at cycle 729, before set 0's ``ACTAB``
        at 742. Release 1.2 holds the read until after the set's forced
@@ -566,16 +581,18 @@ directed bench holds the request for the 1.2 copy's acknowledge, the mutant
 then takes it as a second transfer and acknowledges again at cycle 209, which
 a requester following its own acknowledge would not do.
 
-Mutant 8 lets a REF follow an ``ACT`` to another bank in the next cycle. By our
-reading of the RTL, the ``ACT`` that ``row_lag`` waits for is never to the
-refresh's own bank, because the refresh's busy bit blocks an ``ACT`` to that
-bank from the cycle after it starts, so the early REF still finds its bank
-closed with ``T_RP`` or ``T_RFC`` met. No document fixes the cycle of a REF or
-of a register acknowledge this closely, so no testbench check can be written
-for 8 or 14 from the documents as they stand.
+Mutant 8 lets a REF follow an ``ACT`` to another bank in the next cycle. The
+``ACT`` that ``row_lag`` waits for is never to the refresh's own bank
+(``refresh_lag``), because the refresh's busy bit blocks an ``ACT`` to that
+bank from the cycle after it starts. An ``ACT`` updates only the bank it
+names, so the early REF is requested on the same state of its bank as the
+later one, and the row timer's ready bit, which times every REF, already
+allows it. No document fixes the cycle of a REF or of a register acknowledge this
+closely, so no testbench check can be written for 8 or 14 from the documents
+as they stand.
 
-Assumptions of the new proof
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Assumptions of the new proofs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -593,6 +610,14 @@ Assumptions of the new proof
    * - both copies start in one state and are reset in the first cycle
      - ``csr_port_rdata``
      - as for every miter of this record
+   * - an entry's bank does not change in the cycle after its row grant,
+       because the queue writes a bank only at insertion, into a free entry,
+       and a granted entry stays valid until its last column
+     - ``refresh_lag``
+     - from the queue, not proved
+   * - the picker's and refresh unit's other inputs are free
+     - ``refresh_lag``
+     - an over-approximation of the pseudo-channel, so it needs no proof
 
 The proofs that ran again on release 1.2 keep the assumptions of their first
 runs: no insertion before ``init_done`` for ``default_94`` (from the block, not
@@ -603,13 +628,16 @@ What was not checked for the 1.2 draws
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Four survivors have no test or proof. Seed 2's mutants 8 and 14 show only
-  changes of latency that the documents leave free. Their legality rests on
-  our reading of the RTL and was not proved. Seed 3's mutant 108 and seed 4's
-  mutant 20 break the interface under the stimulus above, which ran only on
-  the directed bench, and the testbench has no program that makes it.
+  changes of latency that the documents leave free. For 8 the proof above
+  covers the one hazard that ``row_lag`` could guard, under an assumption from
+  the queue. That the early acknowledge of 14 carries the performed access
+  rests on the clock frequencies and our reading of the RTL, and was not
+  proved. Seed 3's mutant 108 and seed 4's mutant 20 break the interface
+  under the stimulus above, which ran only on the directed bench, and the
+  testbench has no program that makes it.
 * Seed 3's mutant 9 was neither traced nor proved here.
-* The directed bench and its logs stay in the build folder. It was run once
-  per mutant, and the clean copy was not run against itself.
+* The directed bench and its logs stay in the build folder. Each scenario ran
+  once, on its own mutant and on the clean copy.
 * The proofs of 19, 11, 13 and 15 were not run again. Their units are the same
   files in release 1.2.
 * The hand-made copies were not compared with the draws' mutated netlists by
