@@ -10,7 +10,7 @@
 
 ECO12_FORMAL_DIR := $(BUILD)/eco12_formal
 ECO12_FORMAL_BAD_DIR := $(BUILD)/eco12_formal_bad
-ECO12_FORMAL_CPUS ?= 11 12
+ECO12_FORMAL_CPUS ?= 8 9 10 11 12
 
 # RELEASE:TASK:VERDICT[:RULES], RULES being the labels of the assertions that
 # may fail, joined by commas. The runs of release 1.1 must fail by the defect
