@@ -407,3 +407,169 @@ What was not checked
 * The sign-off's mutant check was not run again, so we have not seen the draw
   of seed 3 kill its mutant 9. The copy was written from the draw's
   description of that mutant and was not compared with the mutated netlist.
+
+Full queues and descriptor runs
+-------------------------------
+
+Two survivors of the sign-off's mutant draws on release 1.2 break the
+interface, but only under stimulus that no program of this testbench made
+("Mutant survivors on the release 1.2 testbench", section Traces on the 1.2
+testbench). Seed 4's mutant 20 lets a region request taken into the last free
+entry of PC3's queue pass a set that was complete before it, when ``SETS_DONE``
+is even. Seed 3's mutant 108 makes channel 1 count one descriptor too many when
+two of its descriptors arrive on consecutive cycles and the first finds its
+descriptor queue empty, so later windows run the wrong row there. The reference
+model's read data and the window model's check of each ``ACTAB`` row would
+catch both, so we added two programs and no checks.
+
+``queue_fill`` fills a queue to its last entry. The interface (section Request
+port) holds ready low only while some queue could not take three more requests,
+and a queue has 12 to 24 entries (specification, section Units). With
+``dp_col_stall`` high on the pseudo-channel, none of its requests can complete,
+so a burst sent back to back behind at most nine older requests is taken until
+the queue is full, and the last three taken are the burst's. Each case sends
+random older requests (a quarter of them in the region), then the sets ahead,
+then 26 requests less the older ones, most of them reads and writes of the
+row and columns that the sets use on the pseudo-channel's channel. The stall drops 30 cycles
+after ready falls, and ``PIM_FORCE`` is 400, so the sets wait for forced
+windows while the queue empties. Because a set is placed at its last descriptor
+(section Ordering), every region request of the burst must wait for every set
+ahead, whichever entry it lands in, and a set behind the burst must wait for
+it. Two reads of the row then show what the sets and the writes left. Every
+pseudo-channel runs six cases: one set ahead three times, with ``SETS_DONE``
+even, odd and even, two sets ahead, and no set ahead with a set behind twice.
+``SETS_DONE`` moves by 8 on each pseudo-channel, so this holds on every one.
+The programs that filled queues before (``full_queue_order``,
+``turn_age_last_slot`` and ``forced_window_case``) fill them with requests
+outside the region.
+
+``descriptor_runs`` sends 48 runs of two to four sets back to back. In each
+run, the descriptors of each channel come either all together, one set after
+another, or in runs of one to three of a channel at random, always in set order
+(interface, section PIM descriptor). Most runs meet empty descriptor queues.
+The run after every fourth follows it at once, and a last set follows the last
+run, so an extra descriptor counted in any run shows in the next window. The
+other programs mostly send a set's four descriptors one channel after another,
+so two of one channel seldom meet.
+
+Both programs run after ``pim``, so ``+test=pim +seed=1`` is now
+``+test=pim,queue_fill,descriptor_runs +seed=1`` in ``eco/runs_1_2.txt`` and in
+the bench plusargs of ``eco/design_1_2.json``, and the run list keeps twelve
+runs. Up to the program change, its log is the same as that of the old run on
+the bench before this change, except for the line that names the test. The run now ends at cycle 100,091 instead of 63,409. ``queue_fill`` takes
+28,396 cycles for its 48 bursts, each of which held ready low, and 64 windows,
+and ``descriptor_runs`` takes 8,437 cycles for 145 windows.
+
+We built the bench from the patched copy as ``tools/sim.mk`` builds it, with
+three compile jobs on CPUs 9 to 11, while other work ran on the machine's other
+CPUs. The build took 396 s, against 357 s for the bench before this change,
+built the same way while other work ran too. The generated code of the test module, which takes
+most of the build, grew from 14.96 MB to 15.28 MB. The runs ran three at a
+time, each on its own CPU, from the top of the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run on the release 1.2 RTL
+     - Time
+     - Verdict
+   * - ``+test=workload``
+     - 0.60 s
+     - PASS
+   * - ``+test=idle_activate +seed=1``
+     - 0.74 s
+     - PASS
+   * - ``+test=random,timing_span +seed=1``
+     - 4.08 s
+     - PASS
+   * - ``+test=random +seed=2``
+     - 1.66 s
+     - PASS
+   * - ``+test=arbitration,order_span +seed=1``
+     - 4.92 s
+     - PASS
+   * - ``+test=pim,queue_fill,descriptor_runs +seed=1``
+     - 2.54 s
+     - PASS
+   * - ``+test=port_window,pim +seed=2``
+     - 2.66 s
+     - PASS
+   * - ``+test=port_window,pim_queue +seed=1``
+     - 4.42 s
+     - PASS
+   * - ``+test=resets +seed=1``
+     - 1.45 s
+     - PASS
+   * - ``+test=resets +seed=2``
+     - 1.70 s
+     - PASS
+   * - ``+test=registers +seed=1``
+     - 1.43 s
+     - PASS
+   * - ``+test=cases +seed=1``
+     - 1.43 s
+     - PASS
+
+Before the change, ``+test=pim +seed=1`` took 2.12 s, run alone.
+
+We then built the same testbench on the RTL of the two hand-made copies of the
+survivors record, in 359 s and 375 s. Each failed only the new run, the sixth
+in the list, and passed the other eleven. On the bench before this change,
+every run passed on both, with logs the same as on the clean copy (survivors
+record, section Traces on the 1.2 testbench).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Copy
+     - Errors
+     - First line of ``+test=pim,queue_fill,descriptor_runs +seed=1``
+   * - seed 4, mutant 20
+     - 3
+     - ``ERROR cycle 74978: PC3 RD txid 621 bank 3 row 27 column 25 returned c00022d9, reference c0000619``
+   * - seed 3, mutant 108
+     - 1,538
+     - ``ERROR cycle 78131: PC2 ACTAB of row 23, set 31 wants row 26``
+
+The three errors on mutant 20 come from PC3's two cases with one set ahead and
+``SETS_DONE`` even, at 24 and at 28, the only cases in which the mutant can let
+a request pass a set. In the first, a read returned the row as the ``PWR`` of
+set 139 of the ``pim`` program had left it (the devices keep their contents
+through a core reset) instead of set 24's ``PWR``. Mutant 108 was first caught
+in ``queue_fill``, whose cases with two sets ahead can send one channel's
+descriptors back to back.
+
+Each program alone at seed 1 also catches its own mutant and passes on the
+other one and on the clean copy:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Run, copy
+     - Errors
+     - First line
+   * - ``+test=queue_fill +seed=1``, mutant 20
+     - 2
+     - ``ERROR cycle 11857: PC3 RD txid 11 bank 4 row 28 column 59 returned 00000000, reference c000063b``
+   * - ``+test=descriptor_runs +seed=1``, mutant 108
+     - 302
+     - ``ERROR cycle 1806: PC2 ACTAB of row 0, set 2 wants row 31``
+
+What was not checked here
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The new programs ran at seed 1 only. Whether mutant 20 shows in a case
+  depends on the random requests, since a request in the last entry passes
+  the set only when it is a region request and no older request to its bank
+  and row holds it back. At seed 1 it showed in both cases where it could.
+* The RTL's queue has 12 entries, so only that depth was exercised.
+* A descriptor that arrives just as a window frees the head of a queue that
+  still holds descriptors is another way into mutant 108. No program aims at
+  that cycle.
+* The copies are the hand-made ones of the survivors record, which were not
+  compared with the draws' mutated netlists.
+* The new programs did not run on the netlists or in the four-state
+  simulator, and the sign-off's mutant check was not run. The main build runs
+  both.
