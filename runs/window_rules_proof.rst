@@ -163,7 +163,10 @@ the proof out, so the first assertion to fail is a rule.
      - 825 s
      - ``ccd_l_kept`` asked as ``T_CCD_L`` plus ``T_RCD``, at step 271
 
-``make eco12-formal`` took 158 s and ``make eco12-formal-bad`` 1,711 s. The make
+``make eco12-formal`` took 158 s and ``make eco12-formal-bad`` 1,711 s. The
+proofs have since joined ``make test``, which CI runs, and take five CPUs by
+default, one task each. In a clean clone of commit 330443a with an empty HOME
+they passed in 106 s, the ``precharge`` task setting the time. The make
 file's own checks were each seen to fail once on a bad input. With
 ``ECO12_SRC`` pointed at the release 1.1 copy, ``make eco12-formal`` fails, each
 task ending ERROR on the missing ``row_idle`` and ``col_ready`` ports. Given a
