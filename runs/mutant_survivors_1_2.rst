@@ -247,9 +247,8 @@ the window's release of normal traffic by four cycles and was caught then by
 the owed-refresh check under the old ``port_window`` timing profiles. Mutant 9
 lies in a unit that release 1.2 changes, and it breaks the interface's
 sentence that traffic resumes ``T_RP`` after the closing ``PREA``. The
-testbench does not bound that resumption, since it would have to know when a
-waiting request or owed refresh may first issue, and it gained no such check
-in this release. The others are survivors or places of survivors already
+testbench did not bound that resumption then. It does now, and catches the
+mutant (section The draws again on the later 1.2 testbench). The others are survivors or places of survivors already
 listed above or in the record Mutant draws of seeds 2 to 4.
 
 What was not checked
@@ -644,3 +643,59 @@ What was not checked for the 1.2 draws
   an equivalence check.
 * The sign-off's mutant check was not run for this record, and its figures
   count testbench kills only.
+
+The draws again on the later 1.2 testbench
+------------------------------------------
+
+Three of the survivors above got testbench work after this record was first
+written: a bound on the first command after a window for seed 3's mutant 9,
+and the programs ``queue_fill`` and ``descriptor_runs`` for seed 4's mutant 20
+and seed 3's mutant 108 (record "Release 1.2 testbench", sections The end of a
+window and Full queues and descriptor runs). On commit a0c9112, with that
+testbench, the sign-off's mutant check ran again at seeds 2 to 4 on the 1.2
+configuration, three cores each, side by side (``make mutant-draws
+MUTANT_SEEDS="2 3 4" MUTANT_DRAW_CONFIG=signoff/ontinyent_sch_1_2.toml
+MUTANT_DRAW_CORES=3 MUTANT_DRAW_NAME=ontinyent_sch_1_2_tb3``), and the
+configuration's lock, design, bench, mutant and coverage checks ran once more
+at its default draw. The draws are the same mutants as before, since they come
+from the same RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+     - Survivors
+     - Caught now, by
+   * - default
+     - 28 of 30
+     - 19 of 20
+     - 19, 27, 94
+     - none new
+   * - seed 2
+     - 26 of 30
+     - 19 of 20
+     - 7, 8, 14, 24, 108
+     - none new
+   * - seed 3
+     - 27 of 30
+     - 18 of 20
+     - 11, 13, 25, 105, 109
+     - 9 (``+test=resets +seed=1``), 108
+       (``+test=pim,queue_fill,descriptor_runs +seed=1``)
+   * - seed 4
+     - 28 of 30
+     - 20 of 20
+     - 13, 15
+     - 20 (``+test=pim,queue_fill,descriptor_runs +seed=1``)
+
+Every draw passed its bars, in 1,314 s, 1,399 s and 970 s for seeds 2 to 4,
+and the default run's coverage stayed at 99.0% of lines and 98.8% of branches.
+The same testbench passed the gate-level check, 24 of 24 runs on the
+synthesized and the final netlist (``--only gatesim``, 1,421 s on three
+cores). Of the 16 survivors that remain over the four draws, 14 are proved
+invisible on the 1.2 RTL as the sections above give. Seed 2's mutants 8 and 14
+stay survivors with no test, because each changes only a latency that the
+documents leave free, a ``REF`` one cycle sooner and ``csr_ack`` a cycle later
+or two sooner around a reset.
