@@ -694,7 +694,7 @@ Every draw passed its bars, in 1,314 s, 1,399 s and 970 s for seeds 2 to 4,
 and the default run's coverage stayed at 99.0% of lines and 98.8% of branches.
 The same testbench passed the gate-level check, 24 of 24 runs on the
 synthesized and the final netlist (``--only gatesim``, 1,421 s on three
-cores). Of the 16 survivors that remain over the four draws, 14 are proved
+cores). Of the 15 survivors that remain over the four draws, 13 are proved
 invisible on the 1.2 RTL as the sections above give. Seed 2's mutants 8 and 14
 stay survivors with no test, because each changes only a latency that the
 documents leave free, a ``REF`` one cycle sooner and ``csr_ack`` a cycle later
