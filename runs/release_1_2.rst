@@ -112,3 +112,27 @@ default). Releases 1.0 and 1.1 were rebuilt and matched their fingerprints, and
 their SIGNOFF PASS stands from the release run of 1.1
 (``runs/release_1_1.rst``). The views of releases 1.0 and 1.1 were not built
 again in this checkout.
+
+Sign-off after the testbench changes
+------------------------------------
+
+Later commits changed the 1.2 testbench (``runs/bench_1_2.rst``, sections The
+end of a window and Full queues and descriptor runs), and not the design or
+the layout. On commit 0623872, ``make signoff`` ran once more in the main
+build. It found the 1.0 and 1.1 layouts equal to their fingerprints, kept the
+1.2 layout (final DEF, netlist and GDS sha256 ``0f5a94b05032``,
+``9b268dadafa0`` and ``fb926bf6afc0``, those of the release run), and ran the
+whole sign-off of the 1.2 configuration, at the default bars, with the new
+testbench::
+
+    PASS  bench        16 of 16 items passed, 2965 s
+    PASS  gatesim      24 of 24 items passed, 3966 s
+    PASS  mutants      2 of 2 items passed, 4468 s
+    SIGNOFF PASS ontinyent_sch_1_2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    own checks passed
+    signoff/ontinyent_sch_1_2.frozen.toml matches the build
+
+Setup and hold slack, the mutant score (28 of 30, 19 of 20) and coverage
+(99.0% of lines, 98.8% of branches) are those of the release run. This run
+was not a release run: it used the main build and not a clean checkout, and
+``--release`` was not given.
