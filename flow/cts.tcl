@@ -49,18 +49,33 @@ puts "port buffers: [llength $buffered] ports, such as [lrange $buffered 0 5]"
 
 # Register file clocks off the tree
 # The tree builder would give the register files a macro tree of their own, clocked well ahead of the flops
-# that they talk to. Their clock pins are taken off core_clk here and hung on the register tree below.
+# that they talk to. Their clock pins are taken off core_clk here and hung on the register tree below. Where a
+# port's clock comes through its own clock gate, the gate's clock pin is taken off instead, and the gate then
+# stands where the register file's buffer would.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
 set macro_pins {}
+set port_gates 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach pin $MACRO_CLOCK_PINS {
         set iterm [$inst findITerm $pin]
         if {[$iterm getNet] eq "NULL"} continue
+        set driver [driver_of [$iterm getNet]]
+        if {$driver ne "" && [regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
+            set iterm [[$driver getInst] findITerm CLK]
+            incr port_gates
+        }
         lappend macro_pins [list $iterm [[$iterm getNet] getName]]
         $iterm disconnect
     }
 }
-puts "clock tree: [llength $macro_pins] register file clock pins set aside"
+puts "clock tree: [llength $macro_pins] register file clock pins set aside, $port_gates of them behind a port's gate"
 
 # Tree
 # The clock nets get no non-default rule, because timing repair on such a tree can stop at them (ODB-0445).
@@ -71,13 +86,6 @@ clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER -max_slew
 # Register files beside the nearest ungated leaf
 # Each register file clock pin loads 25 fF, so a register file gets a leaf buffer of its own, driven from the
 # same net as the leaf buffer of the nearest ungated flop. It then sees about the latency of the flops around it.
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return ""
-}
-
 proc ungated_from {net root} {
     for {set depth 0} {$depth < 32} {incr depth} {
         if {[$net getName] eq $root} { return 1 }
@@ -122,6 +130,12 @@ dict for {macro iterms} $macros {
     set leaf [[driver_of [[$nearest findITerm CLK] getNet]] getInst]
     set parent [[$leaf findITerm A] getNet]
 
+    if {![[$macro getMaster] isBlock]} {
+        foreach iterm $iterms { $iterm connect $parent }
+        puts [format "clock tree: gate %s on %s beside %s, %.1f um from a flop" [$macro getName] [$parent getName] \
+            [$leaf getName] [ord::dbu_to_microns $best]]
+        continue
+    }
     set name clkbuf_macro_$count
     incr count
     set buffer [odb::dbInst_create $block $macro_buffer $name]
