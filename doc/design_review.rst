@@ -6,7 +6,10 @@ through it and recomputing its budgets. A second review followed the first fixes
 (rows R2-1 to R2-6), and the plan of the release 1.1 ECO, which adds
 ``PIM_FORCED``, was reviewed the same way (rows E-1 to E-7). The work on release
 1.2 found the faults in rows F-1 to F-11, by its testbench, its builds and
-sign-off runs, and a comparison of GDS builds. Every fix below is part of the
+sign-off runs, and a comparison of GDS builds. The plan of release 2.0, the
+specification's section Release 2.0 power, changes the clock structure. It was
+reviewed against the requirements by a reviewer who saw only the requirements
+and the specification (rows P-1 to P-11). Every fix below is part of the
 specification. Testbench run
 names are those of the testbench, and the Murphi models are the two described
 under Ordering in the specification.
@@ -345,3 +348,107 @@ under Ordering in the specification.
      - serious
      - A base net that gains three or more loads gives them one new buffer.
      - the ECO's repair stage, sign-off check ``slack``
+   * - P-1
+     - The group gates have no reset term, so during a reset the gated entry
+       fields and open rows take no edge and keep their values or stay unknown
+       after power-up. The plan also gave the enables without showing that
+       each equals release 1.2's load select, and said nothing of a window's
+       ``ACTAB`` or of logic that reads the old next-state value.
+     - serious
+     - These flops had no reset in release 1.2 either, and are read only under
+       a valid or open bit that the reset and the start-up ``PREA`` settle, so
+       the case does not arise. The specification now says so, and its
+       section Resets no longer claims a reset for every register. The table
+       of gated clocks gives each enable against release 1.2's load select,
+       and the text covers ``ACTAB`` and the row-hit bypass.
+     - own four-state reset runs on the 2.0 RTL and netlist; testbench runs
+       ``resets`` on the RTL and both netlists; ``make rel20-same``
+   * - P-2
+     - The register-file gates are joined to the tree by hand after it is
+       built, so their load, slew and the hold at the register-file inputs
+       and at the gates' enables rest on nothing that sizes or times them.
+     - serious
+     - The gates join the tree where release 1.0 hung each register file's
+       own buffer, with the same one-pin load, and the whole tree is then
+       repaired and timed as before. The gating checks, clock-pin slew and
+       hold are judged at every corner.
+     - sign-off checks ``slack`` (gating, setup and hold in both modes at SS,
+       TT and FF), ``clocks`` and ``electrical``; own clock check;
+       hold-buffer count in the release record
+   * - P-3
+     - The cascaded group gates add a clock level to 4,704 flops, which costs
+       insertion delay or setup slack in the one-cycle pick.
+     - serious
+     - Kept as planned, with the insertion delay and skew measured through
+       both gate levels and the pick's paths timed on extracted wires.
+     - own clock check at every corner and mode; sign-off check ``slack``
+   * - P-4
+     - The 60 mW goal has no named check, and an analysis that propagated the
+       clock through the gates would charge every register-file clock pin two
+       edges a cycle and show no saving.
+     - serious
+     - The goal is a sign-off goal of the release's configuration, and the
+       Targets table lists it. The sign-off's power check simulates the final
+       netlist and takes every pin's activity, clock pins included. The run
+       record gives the edges per cycle at each register-file clock pin and
+       the gates' own power.
+     - sign-off checks ``power`` and ``goals``; ``scripts/power_breakdown.py``
+       tables in the release 2.0 power record
+   * - P-5
+     - The saving is one of what the register files' views charge, while the
+       specification's own figures of 0.7 and 1.8 mW a register file would
+       show almost none.
+     - serious
+     - The specification gives both bases and marks the figures as estimates
+       that rest on the views.
+     - the release 2.0 power record
+   * - P-6
+     - Nothing shows that release 2.0 keeps release 1.2's function: the
+       equivalence check compares the 2.0 netlist with the 2.0 RTL only, so a
+       wrong enable term would pass it.
+     - serious
+     - A proof of the 2.0 RTL against the 1.2 RTL, besides the locked 1.2
+       testbench on the 2.0 RTL and netlists and the window-rule proofs on
+       the 2.0 RTL.
+     - ``make rel20-same``; sign-off checks ``bench`` and ``gatesim``;
+       ``make rel20-formal``
+   * - P-7
+     - The mutant check and coverage cannot see the gates: a mutant that ties
+       a port's enable or a gate's enable high changes no function.
+     - serious
+     - The group gates' flops lost their load multiplexers, so a wrong group
+       enable changes function. A mutant that only adds clock edges to a port
+       that ignores them changes no output, and the sign-off's mutant check
+       replaces such a mutant once its proof shows that.
+     - sign-off checks ``mutants`` and ``coverage`` on the 2.0 RTL
+   * - P-8
+     - With less power on the ``workload`` run, the drop analysis no longer
+       covers a run in which the register files work in every cycle.
+     - minor
+     - The drop is also analyzed at the power of the ``pim`` run.
+     - sign-off checks ``power`` and ``ir`` with the ``pim`` run as the power
+       run
+   * - P-9
+     - Zero-delay netlist simulation through the gate cells may race against
+       the launching flops.
+     - minor
+     - The sign-off's gate-level runs take the gate cells from their Liberty
+       views with no delay, and a flop there takes the old value of a latch
+       that opens on its edge, as for the gates of release 1.0.
+     - sign-off check ``gatesim``; own scan and four-state netlist runs
+   * - P-10
+     - The plan named no sign-off configuration, no check of pin
+       compatibility, and no guard for the release 1.0 flow.
+     - minor
+     - The specification names the configuration, its goal and its frozen
+       table from the 1.2 layout, and the clock-tree step leaves the 1.0 tree
+       byte for byte.
+     - sign-off check ``frozen``; the fingerprints of ``make signoff``
+   * - P-11
+     - The plan cited section Placement for the register files' leaf buffers,
+       which it does not describe, left the queue depth implicit, stated the
+       read data's equality without saying it holds for the model, and did
+       not compare the insertion enable with the open-row enable.
+     - minor
+     - The text was corrected.
+     - review of the specification

@@ -543,8 +543,9 @@ Resets
 
 Each domain has an active-low reset. ``sch_reset_sync`` synchronizes both
 assertion and release with three flops that have no asynchronous clear, and
-every other register uses a synchronous reset, because no ASAP7 scan flop has an
-asynchronous one. Assertion is synchronized too, because an asynchronous clear
+every other register that has a reset uses a synchronous one, because no ASAP7
+scan flop has an asynchronous one. Fields that are read only under a valid or
+open bit, such as a queue entry's bank and row, have no reset. Assertion is synchronized too, because an asynchronous clear
 that reached the lane registers or a clock-gate enable between edges could send a
 half-cleared command to an HBM stack that is not being reset. In ``scan_mode``
 a low pin asserts the reset at once, past the synchronizer, so that the tester
@@ -957,6 +958,9 @@ Targets
    * - ``idle_activate_cycles``
      - 6 or less
      - testbench
+   * - power on the ``workload`` run at TT, release 2.0
+     - 60 mW or less
+     - sign-off (power check and the configuration's goal)
 
 The testbench prints two figures. ``FIGURE column_commands_per_kcycle N`` counts
 column commands per 1,000 cycles over a 4,096-cycle window of the workload run's
@@ -1149,3 +1153,194 @@ layout. The bounds come from the patch's synthesis:
 
 Every target of release 1.0 holds on the layout of release 1.2, as the Targets
 section gives them.
+
+Release 2.0 power
+-----------------
+
+Release 2.0 keeps the function of release 1.2 and cuts its power. Nearly four
+fifths of the power of release 1.2 that the sign-off's power check reports goes
+to the twelve register files, and most of that to their clock pins. Each
+register file's Liberty view charges 1.345 pJ for every edge on each of its two
+clock pins, whether or not the port is enabled, so a clock pin running at
+900 MHz costs 2.42 mW and a register file 4.84 mW, before the specification's
+own 0.7 or 1.8 mW that the check adds (section Power grid). On the testbench's
+``workload`` run no PIM window opens, so the four descriptor files are never
+read or written. Over the whole run each payload file's write port takes an
+insertion in about 8% of the cycles and its read port a column grant in about
+58% (49,279 columns over eight pseudo-channels in 10,563 cycles). Release 2.0
+therefore clocks each register-file port only in the cycles that read or write
+it, and gates two groups of flops that are clocked in every cycle but loaded
+rarely. The ``ID`` register reads 0x5343_0004.
+
+The RTL is that of release 1.2 with a patch, applied to a copy as the ECOs'
+patches are. The layout is built afresh from it by the flow of release 1.0, on
+the same floorplan, so its outline, ports, pin shapes and pin order are those of
+releases 1.0 to 1.2 and it drops into the chip in place of release 1.2. The
+configuration ``ontinyent_sch_2_0`` signs it off with the same locked limits, a
+goal of at most 60 mW on the ``workload`` run at TT, and a frozen table that
+starts from the final layout of release 1.2 and keeps its ports, pins, pin order
+and outline. The outline was sized at 54% starting utilization with the
+netlist of release 1.0. Release 2.0 synthesizes to fewer cells, because the
+gated flops lose their load multiplexers, and so starts at 52.3% of the same
+core.
+
+Gated clocks
+~~~~~~~~~~~~
+
+Every gate is an LVT ICGx4 behind ``sch_clock_gate``, with its test enable on
+``scan_en``, as in release 1.0. An ICG latches its enable while its clock is
+low, so the enable must be valid at the rising edge that it lets through, and
+the timer checks it as a setup and hold check at the gate's clock pin. Every
+enable is the signal that release 1.2 already used as the port's enable pin or
+as the flops' load select, and every enable comes from registers in the same
+cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 20 50
+
+   * - Gated clock
+     - Gates
+     - Clocked from
+     - Enable, and what it was in release 1.2
+   * - Payload file write port
+     - 8
+     - core_clk
+     - ``|insert``, the queue's insertion (the pseudo-channel's distribution
+       bit ``dist_request_q`` and a free entry), the port's write enable
+   * - Payload file read port
+     - 8
+     - core_clk
+     - ``|col_grant``, the picker's ``col_grant_q``, the port's read enable
+   * - Descriptor file write port
+     - 4
+     - core_clk
+     - the intake's ``dist_descriptor_q``, the port's write enable
+   * - Descriptor file read port
+     - 4
+     - core_clk
+     - the head read-ahead (from ``head_valid_q``, ``read_pending_q`` and
+       ``stored_q``), the port's read enable
+   * - Queue entry fields written only at insertion (kind, bank, row, region,
+       tag; 29 flops an entry, 12 entries a pseudo-channel)
+     - 96
+     - the pseudo-channel's gated clock
+     - ``insert[entry]``, the fields' load select
+   * - Open row of a bank (15 flops)
+     - 128
+     - the pseudo-channel's gated clock
+     - an ``ACT`` to the bank (``act_grant_q`` and the granted entry's
+       ``bank_q``), the open row's load select
+
+An enable that is high passes exactly the edge at which release 1.2 loaded the
+port or the flops, and every edge that it stops would have left them as they
+were. The gated flops load their new value at every edge that passes, so their
+load multiplexers are gone. No other logic read those multiplexers: a new
+entry's row hit compares against ``open_row_q`` with the same-cycle ``ACT`` as a
+bypass, as before. A window's ``ACTAB`` never loaded ``open_row_q``, in release
+1.2 either, because the window's ``PREA`` clears every open bit before the
+picker reads an open row again. The columns left in an entry (``left_q``) count
+down on column grants and stay on the pseudo-channel's gated clock. The queue's
+age and conflict matrices load at the insertion of either entry of a pair, and
+the bank timers count in every cycle while they run, so both stay ungated.
+
+The gated flops have no reset, as in release 1.2. They are written at
+insertion or at an ``ACT``, and read only under the entry's valid bit, which the
+reset clears, or the bank's open bit. The reset marks every bank open, but the
+``PREA`` issued on leaving reset closes them all before the first request is
+accepted, so an open row is read only after an ``ACT`` has written it. A reset
+therefore leaves these flops as they were, and after power-up they are unknown
+until written, in both releases. The four-state reset run shows that no control
+output is unknown after reset.
+
+The longest enable path is the open-row enable, from ``act_grant_q`` through the
+granted entry's bank multiplexer and a four-bit compare. The insertion enable
+comes from ``dist_request_q`` and the free-entry encoder over ``valid_q``. A gate's
+clock arrives ahead of the clock of the flops that launch its enable, by one
+leaf buffer for a register-file gate and by the gate's own delay and the leaf
+buffer below it for a group gate, and the enable paths lose that time. The
+sign-off's slack check holds these gating checks, with setup and hold, at every
+corner in both modes.
+
+Register file outputs while a clock is stopped
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the register files' simulation model, as in their Liberty view, the read
+data changes only at a read clock edge with the read enable high. Gating that
+clock removes only the edges with the enable low, at which the data held
+anyway, so the model's read data in release 2.0 equals that of release 1.2 in
+every cycle, including an unknown word that was never written. The readers
+follow from that:
+
+* The column report and the lane encoder take the payload word in the cycle
+  after its grant, which is exactly the cycle after the enabled read edge. In
+  cycles without a grant they ignore the word, as before.
+* The sequencer takes the descriptor word into its head flops one cycle after
+  the read-ahead (``read_pending_q``), and reads it nowhere else.
+* A read and a write of one address in one cycle cannot happen (section
+  Memories). A payload entry is written only while it is free and read only
+  while it is valid, and the gates change neither the addresses nor the
+  enables.
+* In reset the grants, the read-ahead and the distribution bits are cleared,
+  so both ports of every register file stop. In the first cycle after reset
+  each read data output holds a word from before the reset, or an unknown one
+  after power-up, and no reader takes it before the first grant or read-ahead,
+  which comes at least a cycle later.
+* During scan shift ``scan_en`` opens every gate, so the register files see the
+  clock as in release 1.2 and their contents are lost in the same way.
+
+Clock tree
+~~~~~~~~~~
+
+In release 1.0 the flow takes the register files' clock pins off the tree
+before the tree builder runs, because the builder would give the register
+files a macro tree of their own, clocked well ahead of the flops that they talk
+to. After the tree is built, each register file gets a leaf buffer of its own,
+driven from the net that drives the leaf buffer of the nearest ungated flop, so
+that it sees about the latency of the flops around it. In release 2.0 each
+port's gate takes the place of that buffer: the flow takes the gate's clock pin
+off the tree and then joins it to the same net. A gate, like the buffer,
+drives one 25 fF clock pin, so the register file sees the latency of the flops
+around it plus the gate's delay, which is close to the buffer's. For a register
+file whose clock pins come straight from the tree, as in releases 1.0 to 1.2,
+the step is unchanged, and the tree of release 1.0 is rebuilt byte for byte.
+
+The group gates sit behind the pseudo-channel's gate, and the tree builder
+gives each its own branch, as it does for the pseudo-channel gates. The own
+clock check walks the tree through every gate to the flops and the register
+files' clock pins, so its insertion delay and skew count the gated register
+files and the flops behind two gates. The sign-off's clock check holds the
+clock-pin slew of every gate and sink. The register files' hold need of about
+63 ps at their inputs is met as in release 1.0 by the hold repair at SS and
+FF, on the typical view with its derate.
+
+Expected saving
+~~~~~~~~~~~~~~~
+
+The sign-off's power check simulates the final netlist on the ``workload`` run
+and takes the activity of every pin, clock pins included, so a stopped clock pin
+is charged for the edges that it has. The saving follows from the register
+files' views, which charge only clock edges, and so is an estimate as those views
+are. On the specification's own figures alone, 0.7 and 1.8 mW a register file,
+the register files of both releases would draw 12.8 mW, and the gates would
+save nothing there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Saving on the ``workload`` run
+   * - Descriptor files, both ports idle
+     - 4 x 2 x 2.42 mW = 19.4 mW
+   * - Payload files, write port used in 8% of cycles
+     - 8 x 2.42 mW x 0.92 = 17.8 mW
+   * - Payload files, read port used in 58% of cycles
+     - 8 x 2.42 mW x 0.42 = 8.1 mW
+   * - Register groups, 4,704 flops at about 0.85 uW each, less their 224
+       gates
+     - 2 to 3 mW
+
+Against the 92.0 mW of release 1.2 this gives about 45 mW, so the goal of
+60 mW leaves room for the gates' own power and the run's spread. The
+``pim`` run, on which the descriptor files work, is measured for the
+integration notes.
