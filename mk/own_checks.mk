@@ -25,6 +25,7 @@ OWN_SPEF ?=
 endif
 OWN_FLOORPLAN_DEF ?= $(BUILD)/flow/results/2_1_floorplan.def
 OWN_CHAINS ?= $(BUILD)/flow/reports/scan_chains.txt
+OWN_OUTLINE_ARGS ?=
 OWN_SDC_DIR ?= constraints
 
 # The checks judge whatever layout and netlist they are given and never start the flow, so every run of the
@@ -53,7 +54,8 @@ own-slvt:
 	@python3 scripts/check_slvt.py $(OWN_NETLIST)
 
 own-outline:
-	@python3 scripts/check_outline.py --def $(OWN_DEF) --floorplan-def $(OWN_FLOORPLAN_DEF) --settings flow/settings.tcl
+	@python3 scripts/check_outline.py --def $(OWN_DEF) --floorplan-def $(OWN_FLOORPLAN_DEF) --settings flow/settings.tcl \
+	    $(OWN_OUTLINE_ARGS)
 
 own-scan: $(OWN_DIR)/scan/scan.log
 	@python3 scripts/check_log.py $< "SCAN PASS" "scan shift"

@@ -73,6 +73,7 @@ own-checks-rel20: $(REL20_SRC)/applied
 	@$(MAKE) --no-print-directory own-checks OWN_DIR=$(REL20_DIR)/own OWN_DEF=$(REL20_FINAL_DEF) \
 	    OWN_NETLIST=$(REL20_FINAL_NETLIST) OWN_SPEF=$(REL20_FLOW)/final_CORNER.spef \
 	    OWN_FLOORPLAN_DEF=$(REL20_RESULTS)/2_1_floorplan.def OWN_CHAINS=$(REL20_REPORTS)/scan_chains.txt \
+	    OWN_OUTLINE_ARGS="--sizing-def $(FLOORPLAN_DEF)" \
 	    OWN_XCHECK_RTL="$(REL20_RTL_FILES) $(sort $(wildcard rtl/sim/*.sv))" \
 	    OWN_XCHECK_TB=$(REL20_SRC)/tb/xcheck/xcheck_tb.sv
 

@@ -1,14 +1,15 @@
 # Hand-off views of the final layout
 #
-# make views                           every view of release 1.2 (build/eco_1_2/flow/final.*) in build/views, and
-#                                      doc/pin_table.rst
+# make views                           every view of release 2.0 (build/release_2_0/flow/final.*) in build/views,
+#                                      and doc/pin_table.rst
+# make views RELEASE=1.2               every view of release 1.2 (build/eco_1_2/flow/final.*) in build/views_1_2
 # make views RELEASE=1.1               every view of release 1.1 (build/eco/flow/final.*) in build/views_1_1
 # make views RELEASE=1.0               every view of release 1.0 (build/flow/final.*) in build/views_1_0
 # make views VIEWS_DIR=build/trial     the same views in another folder
 # make views-ports                     the timing models' port figures against a sign-off run of the same layout
 #                                      (VIEWS_PORTS_RUN=build/signoff/NAME), in VIEWS_DIR/ports
 
-RELEASE ?= 1.2
+RELEASE ?= 2.0
 ifeq ($(RELEASE),1.0)
 VIEWS_DIR ?= $(BUILD)/views_1_0
 VIEWS_LAYOUT_DIR ?= $(BUILD)/flow
@@ -20,11 +21,16 @@ VIEWS_LAYOUT_DIR ?= $(BUILD)/eco/flow
 PIN_TABLE_DOC ?= $(VIEWS_DIR)/pin_table.rst
 VIEWS_PORTS_RUN ?= $(BUILD)/signoff/eco_full
 else ifeq ($(RELEASE),1.2)
-VIEWS_DIR ?= $(BUILD)/views
+VIEWS_DIR ?= $(BUILD)/views_1_2
 VIEWS_LAYOUT_DIR ?= $(BUILD)/eco_1_2/flow
+PIN_TABLE_DOC ?= $(VIEWS_DIR)/pin_table.rst
 VIEWS_PORTS_RUN ?= $(BUILD)/signoff/eco12_full
+else ifeq ($(RELEASE),2.0)
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_LAYOUT_DIR ?= $(BUILD)/release_2_0/flow
+VIEWS_PORTS_RUN ?= $(BUILD)/signoff/rel20_full
 else
-$(error RELEASE is 1.0, 1.1 or 1.2)
+$(error RELEASE is 1.0, 1.1, 1.2 or 2.0)
 endif
 VIEWS_CPUS ?= 12-14
 VIEWS_THREADS ?= 3

@@ -147,9 +147,12 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="placed layout")
     parser.add_argument("--settings", required=True, help="flow settings (Tcl)")
     parser.add_argument("--floorplan-def", help="layout before scan and placement (default: 2_1_floorplan.def beside --def)")
+    parser.add_argument("--sizing-def", help="floorplan of the netlist that sized the frozen outline, when that is "
+                        "another release's (default: --floorplan-def)")
     args = parser.parse_args()
     floorplan_path = args.floorplan_def or os.path.join(os.path.dirname(args.def_path), "2_1_floorplan.def")
-    for path in (args.def_path, args.settings, floorplan_path):
+    sizing_path = args.sizing_def or floorplan_path
+    for path in (args.def_path, args.settings, floorplan_path, sizing_path):
         if not os.path.isfile(path):
             print(f"FAIL  inputs: {path} does not exist")
             return 1
@@ -158,10 +161,11 @@ def main():
     sizes, outputs = read_lefs([settings["TECH_LEF"]] + tcl_list(settings["SC_LEF"]) + tcl_list(settings["ADDITIONAL_LEFS"]))
     placed = read_def(args.def_path)
     floorplan = read_def(floorplan_path)
+    sizing = floorplan if sizing_path == floorplan_path else read_def(sizing_path)
     units = placed["units"]
     checker = Checker()
 
-    check_outline(checker, settings, floorplan, placed, sizes, units)
+    check_outline(checker, settings, floorplan, placed, sizes, units, sizing)
     macros = check_macros(checker, settings, placed, sizes, units)
     check_keepouts(checker, settings, placed, macros, sizes, units)
     check_pins(checker, placed, units)
@@ -172,7 +176,7 @@ def main():
     return 1 if checker.failures else 0
 
 
-def check_outline(checker, settings, floorplan, placed, sizes, units):
+def check_outline(checker, settings, floorplan, placed, sizes, units, sizing):
     x0, y0, x1, y1 = placed["die"]
     width, height = (x1 - x0) / units, (y1 - y0) / units
     ratio = float(settings["DIE_ASPECT_RATIO"])
@@ -181,7 +185,7 @@ def check_outline(checker, settings, floorplan, placed, sizes, units):
     # The outline is frozen, so the die and the rows' span must equal the settings' figures exactly.
     frozen_die = tuple(round(float(v) * units) for v in tcl_list(settings["DIE_AREA"]))
     frozen_core = tuple(round(float(v) * units) for v in tcl_list(settings["CORE_AREA"]))
-    checker.check(placed["die"] == frozen_die and floorplan["die"] == frozen_die, "frozen die",
+    checker.check(placed["die"] == frozen_die and floorplan["die"] == frozen_die and sizing["die"] == frozen_die, "frozen die",
                   f"die {placed['die']} against {frozen_die} (DEF units)")
     rows = floorplan["rows"]
     core = (min(r[0] for r in rows), min(r[1] for r in rows),
@@ -194,10 +198,15 @@ def check_outline(checker, settings, floorplan, placed, sizes, units):
                   f"rows span {placed_core} against {frozen_core} (DEF units)")
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / units ** 2
     tap = settings["TAP_CELL_NAME"]
-    cell_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in floorplan["components"].values() if c[0] != tap)
+    cell_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in sizing["components"].values() if c[0] != tap)
     target = float(settings["CORE_UTILIZATION"])
     utilization = 100 * cell_area / core_area
     checker.check(abs(utilization - target) <= 1.0, "utilization", f"{utilization:.1f}% of a {core_area:.0f} um2 core at the floorplan, target {target:g}%")
+    # A later release on the frozen outline starts from its own netlist, which the outline was not sized for.
+    if sizing is not floorplan:
+        own_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in floorplan["components"].values() if c[0] != tap)
+        print(f"      the outline was sized by another release's floorplan; this netlist starts at "
+              f"{100 * own_area / core_area:.1f}% of the core")
     placed_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in placed["components"].values() if c[0] != tap)
     print(f"      placed utilization {100 * placed_area / core_area:.1f}% after scan flops and repair")
 

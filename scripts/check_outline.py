@@ -19,11 +19,14 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="layout")
     parser.add_argument("--floorplan-def", required=True, help="layout at the floorplan, before scan and repair")
     parser.add_argument("--settings", required=True, help="flow settings (Tcl)")
+    parser.add_argument("--sizing-def", help="floorplan of the netlist that sized the frozen outline, when that is "
+                        "another release's")
     args = parser.parse_args()
 
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_floorplan.py")
     result = subprocess.run([sys.executable, script, "--def", args.def_path, "--floorplan-def", args.floorplan_def,
-                             "--settings", args.settings], capture_output=True, text=True, check=False)
+                             "--settings", args.settings] + (["--sizing-def", args.sizing_def] if args.sizing_def else []),
+                            capture_output=True, text=True, check=False)
     outline = re.search(r"outline: die ([0-9.]+) x ([0-9.]+) um", result.stdout)
     utilization = re.search(r"utilization: ([0-9.]+)% of a ([0-9.]+) um2 core", result.stdout)
     if not outline or not utilization:
@@ -42,6 +45,10 @@ def main():
         problems.append("the long side is not south")
     if abs(share - UTILIZATION_PCT) > UTILIZATION_TOLERANCE:
         problems.append(f"starting utilization {share:.1f}% against {UTILIZATION_PCT:g}%")
+    own = re.search(r"this netlist starts at ([0-9.]+)% of the core", result.stdout)
+    if own:
+        print(f"      the outline was sized by the netlist of {args.sizing_def}; this layout's own netlist starts at "
+              f"{own.group(1)}%")
     for problem in problems:
         print(f"      {problem}")
     verdict = "FAIL" if problems else "PASS"
