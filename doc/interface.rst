@@ -389,13 +389,49 @@ Refresh
 
 Each pseudo-channel owes one ``REF`` every ``T_REFI`` cycles, to banks 0 to 15 in
 turn, so each bank is refreshed once in ``16 x T_REFI`` cycles. The reset value of
-219 cycles is 3.9 us divided among 16 banks at 900 MHz. An owed refresh closes its bank if it is open (one cycle with its columns
-blocked, then ``PRE``), waits ``T_RP`` and issues ``REF``. At most eight refreshes
-may be owed at once. While a PIM window is requested or open, no new refresh
-starts, and owed ones are caught up after it. A window is requested only when no
-pseudo-channel owes a refresh. Software must program the timing registers so that
-the longest window, from its request to its end, lasts less than ``7 x T_REFI``
-cycles. The specification, section PIM window, derives that length.
+219 cycles is 3.9 us divided among 16 banks at 900 MHz. The intervals are counted
+from the end of a core reset, the third rising edge at which ``core_rst_n`` is seen
+high (see Resets), and refresh ``n`` becomes owed at edge ``E``, ``n x T_REFI``
+edges after it while ``T_REFI`` is unchanged. A write to ``T_REFI`` sets the length
+of every interval that begins after the edge at which the core performs it (see
+Registers), so the interval under way keeps its old length. At most eight
+refreshes are owed at once, and one that becomes owed while eight are owed is
+lost.
+
+Refreshes run one at a time, in order. A refresh starts at edge ``S``, the later of
+``E + 1`` and the edge at which the ``REF`` of the refresh before it is at the pins.
+The queue's last row command to its bank can be at the pins at ``S + 1`` and its
+last column command at ``S + 2``. The refresh closes the bank if it is open at
+edge ``S + 1``, and then issues ``REF``, each command in the first cycle that the
+rules below allow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - At the pins in the first cycle
+   * - ``PRE``, if the bank is open at edge ``S + 1``
+     - from ``S + 3`` that ``T_RAS``, ``T_RTP`` and ``T_WR`` allow
+   * - ``REF``
+     - from ``S + 4`` in which the bank is closed, ``T_RP`` and ``T_RFC`` allow it,
+       and the cycle before held no ``ACT`` of the pseudo-channel
+
+With nothing in its way, the ``REF`` of a closed bank is therefore at the pins five
+cycles after its refresh becomes owed. An open bank gets its ``PRE`` four cycles
+after that edge and its ``REF`` ``T_RP`` after the ``PRE``. A refresh that is owed
+when the one before it issues its ``REF`` can issue its own ``REF`` four cycles
+later, or its ``PRE`` three cycles later. A ``REF`` never follows an ``ACT`` in the
+next cycle, even to another bank, because the row timers see each grant a cycle
+late.
+
+After a core reset and after a PIM window, ``S`` comes no sooner than ``T_RP`` after
+the ``PREA`` that closed every bank (the one 256 cycles after the reset, or the
+window's final one). While a window is requested or open, no new refresh starts, and
+owed ones are caught up after it. A refresh that has started when a window is
+requested finishes first. A window is requested only when no pseudo-channel owes a
+refresh. Software must program the timing registers so that the longest window, from
+its request to its end, lasts less than ``7 x T_REFI`` cycles. The specification,
+section PIM window, derives that length.
 
 PIM windows
 -----------
@@ -448,6 +484,21 @@ one cycle for each transfer. At that same edge the requester either drops
 ``csr_ack`` is high for a read, and zero for a write. Bits 1:0 of the address are
 ignored. An unmapped address reads zero and ignores writes. A read-only register
 ignores writes.
+
+The port takes a transfer at the first rising edge of cfg_clk at which ``csr_req``
+is high and the port is ready, and ``csr_ack`` rises at the third rising edge after
+that one, so the requester sees it high at the fourth. In between, the request
+crosses to the core, which performs the access at its fourth core_clk edge after
+the take (two edges to synchronize the request, one to decode it and one to
+perform it), and the acknowledge crosses back through two cfg_clk flip-flops. At
+the clock frequencies of section Ports the four core_clk cycles (4.4 ns) always end
+before the next cfg_clk edge, so every transfer has this latency, except a write
+to a deferred register, which waits for empty queues as given below. After a
+transfer the port is ready again from the third rising edge after the one at which
+``csr_ack`` was high, so a requester that presents its next transfer at that edge
+has one transfer acknowledged every seven cfg_clk cycles. Section Resets gives the
+first edge at which the port is ready after a reset, and the latency of a transfer
+that meets a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -692,12 +743,23 @@ synchronizer, while release still takes the three flip-flops.
 
 While the core is in reset, ``noc_req_ready`` is low, every lane bit and
 ``fwd_clkN`` are low, and ``dp_col_valid`` is zero. Every request accepted before
-the core enters reset that has not completed is dropped. ``csr_ack`` is low from
-the fourth rising edge of cfg_clk after ``core_rst_n`` falls until the core leaves
-reset. A transfer acknowledged before that returns data read before the reset. Any
-other transfer that is waiting when the core is reset is performed, and
-acknowledged, after the core leaves reset. The core reset clears every queue and descriptor queue and
-returns every register to its reset value.
+the core enters reset that has not completed is dropped. The core reset clears
+every queue and descriptor queue and returns every register to its reset value.
+
+``csr_ack`` does not rise from the fourth rising edge of cfg_clk at which
+``core_rst_n`` is seen low, and can rise again from the sixth at which it is seen
+high. A transfer acknowledged before that returns data read before the reset.
+Counted from the first cfg_clk edge at which ``core_rst_n`` is seen low, a transfer
+taken two or more edges earlier is acknowledged as usual, and one taken from that
+edge until the core leaves reset waits for the core. One taken at the edge just
+before it can end either way. A transfer that waits is performed at the seventh
+core_clk edge at which ``core_rst_n`` is seen high, or as usual where that is later.
+The port's own copy of the core reset ends at the third cfg_clk edge with the pin
+high, and its acknowledge synchronizer then takes two more, so ``csr_ack`` rises at
+the sixth cfg_clk edge at which ``core_rst_n`` is seen high, or as usual where that
+is later. Where ``csr_ack`` rose at the third edge with ``core_rst_n`` low, the port
+is ready one edge early, at the second after the one at which ``csr_ack`` was high,
+because the core reset clears the synchronizer.
 
 After the core leaves reset, every bank is taken to be open with its timers
 running at 255 cycles. Each pseudo-channel issues ``PREA`` 256 cycles after the
@@ -722,4 +784,5 @@ not affected.
 
 The specification, section Resets, derives these lengths. The first cycle in which the port can take a transfer after a reset is the
 first with ``noc_req_ready`` high (core) or the first rising edge of cfg_clk after
-the domain leaves reset (register port).
+the domain leaves reset (register port), at which the register port takes a
+transfer that is waiting.
