@@ -425,9 +425,12 @@ under Ordering in the specification.
      - With less power on the ``workload`` run, the drop analysis no longer
        covers a run in which the register files work in every cycle.
      - minor
-     - The drop is also analyzed at the power of the ``pim`` run.
-     - sign-off checks ``power`` and ``ir`` with the ``pim`` run as the power
-       run
+     - The drop of release 1.2, with every register-file clock pin running in
+       every cycle, stays the grid's design point, since release 2.0 clocks
+       its register files no more often. The drop of release 2.0 is judged on
+       the ``workload`` run and also on the ``pim`` run.
+     - sign-off check ``ir`` on releases 1.2 and 2.0, and on release 2.0 with
+       the ``pim`` run as the power run
    * - P-9
      - Zero-delay netlist simulation through the gate cells may race against
        the launching flops.

@@ -1253,9 +1253,12 @@ therefore leaves these flops as they were, and after power-up they are unknown
 until written, in both releases. The four-state reset run shows that no control
 output is unknown after reset.
 
-The longest enable path is the open-row enable, from ``act_grant_q`` through the
-granted entry's bank multiplexer and a four-bit compare. The insertion enable
-comes from ``dist_request_q`` and the free-entry encoder over ``valid_q``. A gate's
+The longest enable path is the payload write port's, from ``dist_request_q`` in
+the intake, across the die to the pseudo-channel, and through the free-entry
+encoder over ``valid_q`` and the OR of the twelve insertion bits. The entry
+gates' enables take the same path without the OR, and the open-row enable runs
+from ``act_grant_q`` through the granted entry's bank multiplexer and a
+four-bit compare, within the pseudo-channel. A gate's
 clock arrives ahead of the clock of the flops that launch its enable, by one
 leaf buffer for a register-file gate and by the gate's own delay and the leaf
 buffer below it for a group gate, and the enable paths lose that time. The

@@ -1,36 +1,59 @@
-# Landing checks, run by .ci/run
+# Landing checks, run by .ci/run, on the release under development, 2.0
+#
+# The bench checks run on ten CPUs. Beside them, one after another on the other five, run the reference model's
+# tests, the proofs, the flow through detailed placement with its equivalence check, the early sign-off and the
+# floorplan check. The bench checks of releases 1.0 to 1.2, whose RTL is frozen and whose testbench is locked, run
+# in make signoff with SIGNOFF_RELEASES (test-bench, test-bench-eco and test-bench-eco12 run them alone).
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-CI_CORES ?= 8
+CI_CORES ?= 10
+CI_BENCH_CPUS ?= 0-9
+CI_SIDE_CPUS ?= 10-14
+CI_SIDE_LIST ?= 10 11 12 13 14
 CI_THIRD_CORES ?= 5
 
-.PHONY: test test-benches test-bench test-bench-eco test-bench-eco12 test-early test-floorplan
+.PHONY: test test-side test-bench-rel20 test-early-rel20 test-floorplan-rel20 test-benches test-bench test-bench-eco \
+    test-bench-eco12 test-early test-floorplan
 
-test: test-benches model-test formal eco-formal eco12-formal ci-flow ci-equiv test-early test-floorplan
+test: rel20-src
+	$(MAKE) --no-print-directory -j 2 test-bench-rel20 test-side
 
-# The bench checks of the three releases run side by side, each on a third of the cores, since mutants take most
-# of CI's time.
+test-side:
+	$(MAKE) --no-print-directory -j 1 model-test formal eco-formal rel20-formal test-early-rel20 test-floorplan-rel20 \
+	    FLOW_CPUS=$(CI_SIDE_CPUS) FORMAL_CPUS="$(wordlist 1,3,$(CI_SIDE_LIST))" \
+	    ECO_FORMAL_CPUS="$(wordlist 1,4,$(CI_SIDE_LIST))" REL20_FORMAL_CPUS="$(CI_SIDE_LIST)"
+
+# Lock, design rules, every bench run on the RTL, mutants, and coverage of release 2.0
+test-bench-rel20: rel20-src
+	taskset -c $(CI_BENCH_CPUS) signoff run signoff/$(TOP)_2_0.toml -j $(CI_CORES) \
+	    --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench_rel20
+
+# Constraints and taps on the placed layout of release 2.0, after the flow's own checks and the equivalence check
+test-early-rel20: rel20-equiv
+	signoff run signoff/$(TOP)_2_0.toml -j 4 --early $(REL20_PLACED_DEF) --out $(BUILD)/signoff/early_rel20
+
+# Floorplan and scan targets on the placed layout of release 2.0, whose outline release 1.0 sized
+test-floorplan-rel20: rel20-place floorplan
+	python3 scripts/check_floorplan.py --def $(REL20_PLACED_DEF) --settings flow/settings.tcl --sizing-def $(FLOORPLAN_DEF)
+
+# The bench checks of the three earlier releases side by side, each on a third of the cores
 test-benches: eco-src eco12-src
 	$(MAKE) --no-print-directory -j 3 test-bench test-bench-eco test-bench-eco12 CI_CORES=$(CI_THIRD_CORES)
 
-# Lock, design rules, every bench run on the RTL, mutants, and coverage since the RTL freeze
 test-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
-# The same checks of release 1.1, on the patched RTL and testbench
 test-bench-eco: eco-src
 	signoff run signoff/$(TOP)_eco.toml -j $(CI_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench_eco
 
-# The same checks of release 1.2
 test-bench-eco12: eco12-src
 	signoff run signoff/$(TOP)_1_2.toml -j $(CI_CORES) --only lock,design,bench,mutants,coverage \
 	    --out $(BUILD)/signoff/bench_eco12
 
-# Constraints and taps on the placed layout
+# Constraints and taps, and floorplan and scan targets, on the placed layout of release 1.0
 test-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-# Floorplan and scan targets on the placed layout
 test-floorplan: ci-flow
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl
 
@@ -41,7 +64,8 @@ MUTANT_DRAW_CONFIG ?= $(SIGNOFF_CONFIG)
 MUTANT_DRAW_NAME ?= $(TOP)
 
 .PHONY: mutant-draws
-mutant-draws: $(if $(findstring _eco,$(MUTANT_DRAW_CONFIG)),eco-src) $(if $(findstring _1_2,$(MUTANT_DRAW_CONFIG)),eco12-src)
+mutant-draws: $(if $(findstring _eco,$(MUTANT_DRAW_CONFIG)),eco-src) $(if $(findstring _1_2,$(MUTANT_DRAW_CONFIG)),eco12-src) \
+    $(if $(findstring _2_0,$(MUTANT_DRAW_CONFIG)),rel20-src)
 	@failed=0; for seed in $(MUTANT_SEEDS); do \
 	  signoff run $(MUTANT_DRAW_CONFIG) -j $(MUTANT_DRAW_CORES) --only mutants --seed $$seed \
 	    --out $(BUILD)/signoff/mutants_$(MUTANT_DRAW_NAME)_seed$$seed > $(BUILD)/signoff/mutants_$(MUTANT_DRAW_NAME)_seed$$seed.log 2>&1 & \

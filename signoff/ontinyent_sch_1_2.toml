@@ -27,3 +27,10 @@ max = 195
 [[goal]]
 figure = "nets_rerouted"
 max = 2000
+
+# Power on the testbench's workload run; -D power_run=NAME takes another run of the bench
+[vars]
+power_run = "test=workload"
+
+[power]
+workload = "$power_run"
