@@ -4,9 +4,8 @@
 # make eco-formal-bad   each task on a copy of the patched RTL with one wrong edit,
 #                       and each with a wrong property; fails unless each is refuted
 #
-# Each task runs on one CPU (taskset) with the time limit of the .sby file, the
-# tasks side by side on CPUs taken in turn from ECO_FORMAL_CPUS. The wrong copies
-# are made by eco/formal/bad_rtl.sh in build/eco_formal_bad/rtl and never committed.
+# The runs go through proof_run (mk/proof_run.mk). The wrong copies are made by
+# eco/formal/bad_rtl.sh in build/eco_formal_bad/rtl and never committed.
 
 ECO_FORMAL_DIR := $(ECO_DIR)/formal
 ECO_FORMAL_BAD_DIR := $(BUILD)/eco_formal_bad
@@ -26,40 +25,16 @@ ECO_FORMAL_BAD := no_saturation:saturate:UNKNOWN clear_wins:clear:FAIL \
     patched:reset_wrong:FAIL patched:read_wrong:FAIL patched:window_wrong:FAIL \
     patched:ports_wrong:FAIL patched:cover_wrong:FAIL
 
-.PHONY: eco-formal eco-formal-bad
+ECO_FORMAL_COPIES := $(filter-out patched,$(foreach run,$(ECO_FORMAL_BAD),$(firstword $(subst :, ,$(run)))))
+ECO_FORMAL_FOLDERS := patched=$(ECO_SRC)/rtl $(foreach copy,$(ECO_FORMAL_COPIES),$(copy)=$(ECO_FORMAL_BAD_DIR)/rtl/$(copy))
 
-# $(1): the list of COPY:TASK:VERDICT, $(2): the output directory
-define eco_formal_run
-	@mkdir -p $(2)
-	@cpus=($(ECO_FORMAL_CPUS)); i=0; start=$$(date +%s); \
-	for run in $(1); do \
-	  IFS=: read -r copy task expected <<< "$$run"; cpu=$${cpus[$$((i % $${#cpus[@]}))]}; i=$$((i + 1)); \
-	  rtl=$(ECO_FORMAL_BAD_DIR)/rtl/$$copy; [ $$copy = patched ] && rtl=$(ECO_SRC)/rtl; \
-	  rm -rf $(2)/$${copy}_$$task; \
-	  ( t0=$$(date +%s); \
-	    ECO_FORMAL_RTL=$$rtl taskset -c $$cpu sby -f eco/formal/pim_forced.sby -d $(2)/$${copy}_$$task $$task \
-	      > $(2)/$${copy}_$$task.log 2>&1; \
-	    echo $$(( $$(date +%s) - t0 )) > $(2)/$${copy}_$$task.seconds ) & \
-	done; wait; \
-	failed=0; \
-	for run in $(1); do \
-	  IFS=: read -r copy task expected <<< "$$run"; dir=$(2)/$${copy}_$$task; \
-	  verdict=$$(cut -d' ' -f1 $$dir/status 2>/dev/null || echo ERROR); \
-	  if [ "$$verdict" = UNKNOWN ] && ! grep -q 'engine_0.induction: .*Assert failed' $$dir/logfile.txt; then \
-	    verdict=UNDECIDED; fi; \
-	  [ "$$verdict" = "$$expected" ] || failed=1; \
-	  printf '%-30s %-9s %4s s  %s\n' $$copy:$$task $$verdict $$(cat $$dir.seconds) \
-	    "$$(grep -h -o -E '(Assert failed|Unreached cover statement|summary: successful).*' $$dir/logfile.txt | sort -u | tr '\n' ';')"; \
-	done; \
-	printf '%-30s %14s\n' total "$$(( $$(date +%s) - start )) s"; \
-	exit $$failed
-endef
+.PHONY: eco-formal eco-formal-bad
 
 eco-formal: $(ECO_SRC)/applied
 	@rm -rf $(ECO_FORMAL_DIR)
-	$(call eco_formal_run,$(ECO_FORMAL_PROOFS),$(ECO_FORMAL_DIR))
+	$(call proof_run,eco/formal/pim_forced.sby,$(ECO_FORMAL_FOLDERS),$(ECO_FORMAL_PROOFS),$(ECO_FORMAL_DIR),$(ECO_FORMAL_CPUS))
 
 eco-formal-bad: $(ECO_SRC)/applied
 	@rm -rf $(ECO_FORMAL_BAD_DIR)
 	@bash eco/formal/bad_rtl.sh $(ECO_SRC)/rtl $(ECO_FORMAL_BAD_DIR)/rtl
-	$(call eco_formal_run,$(ECO_FORMAL_BAD),$(ECO_FORMAL_BAD_DIR))
+	$(call proof_run,eco/formal/pim_forced.sby,$(ECO_FORMAL_FOLDERS),$(ECO_FORMAL_BAD),$(ECO_FORMAL_BAD_DIR),$(ECO_FORMAL_CPUS))

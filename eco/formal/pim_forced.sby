@@ -45,8 +45,8 @@ cover: `define PORTS
 wrong: `define WRONG
 
 [files]
-${ECO_FORMAL_RTL}/sch_pkg.sv
-${ECO_FORMAL_RTL}/sch_sync.sv
-${ECO_FORMAL_RTL}/sch_csr.sv
-${ECO_FORMAL_RTL}/sch_pim_window.sv
+${FORMAL_RTL}/sch_pkg.sv
+${FORMAL_RTL}/sch_sync.sv
+${FORMAL_RTL}/sch_csr.sv
+${FORMAL_RTL}/sch_pim_window.sv
 eco/formal/pim_forced_props.sv

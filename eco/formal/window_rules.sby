@@ -52,19 +52,19 @@ wrong: `define WRONG
 bad: `define PROPERTY_ONLY
 
 [files]
-${WINDOW_RULES_RTL}/sch_pkg.sv
-${WINDOW_RULES_RTL}/sim/ICGx4_ASAP7_75t_L.sv
-${WINDOW_RULES_RTL}/sch_clock_gate.sv
-${WINDOW_RULES_RTL}/sch_sram_32x46.sv
-${WINDOW_RULES_RTL}/sch_sram_128x64.sv
-${WINDOW_RULES_RTL}/sch_queue.sv
-${WINDOW_RULES_RTL}/sch_bank_table.sv
-${WINDOW_RULES_RTL}/sch_timing_check.sv
-${WINDOW_RULES_RTL}/sch_picker.sv
-${WINDOW_RULES_RTL}/sch_refresh.sv
-${WINDOW_RULES_RTL}/sch_pchan.sv
-${WINDOW_RULES_RTL}/sch_pim_seq.sv
-${WINDOW_RULES_RTL}/sch_lane.sv
-${WINDOW_RULES_RTL}/sch_pim_window.sv
+${FORMAL_RTL}/sch_pkg.sv
+${FORMAL_RTL}/sim/ICGx4_ASAP7_75t_L.sv
+${FORMAL_RTL}/sch_clock_gate.sv
+${FORMAL_RTL}/sch_sram_32x46.sv
+${FORMAL_RTL}/sch_sram_128x64.sv
+${FORMAL_RTL}/sch_queue.sv
+${FORMAL_RTL}/sch_bank_table.sv
+${FORMAL_RTL}/sch_timing_check.sv
+${FORMAL_RTL}/sch_picker.sv
+${FORMAL_RTL}/sch_refresh.sv
+${FORMAL_RTL}/sch_pchan.sv
+${FORMAL_RTL}/sch_pim_seq.sv
+${FORMAL_RTL}/sch_lane.sv
+${FORMAL_RTL}/sch_pim_window.sv
 eco/formal/free_regfiles.sv
 eco/formal/window_rules_props.sv
