@@ -1,4 +1,4 @@
-# Start of a PIM window against the command timing rules (make eco12-formal, make eco12-formal-bad)
+# Start of a PIM window against the command timing rules (make eco12-formal, rel20-formal and their -bad runs)
 [tasks]
 precharge
 refresh_low: refresh low
@@ -9,6 +9,15 @@ activate_1_1: precharge refresh spacing release_1_1 bad
 columns_1_1: columns release_1_1 bad
 activate_wrong: refresh wrong bad
 columns_wrong: columns wrong bad
+precharge_2_0: precharge release_2_0
+refresh_low_2_0: refresh low release_2_0
+refresh_high_2_0: refresh high release_2_0
+spacing_2_0: spacing release_2_0
+columns_2_0: columns release_2_0
+activate_1_1_2_0: precharge refresh spacing release_1_1 release_2_0 bad
+columns_1_1_2_0: columns release_1_1 release_2_0 bad
+activate_wrong_2_0: refresh wrong release_2_0 bad
+columns_wrong_2_0: columns wrong release_2_0 bad
 
 # The proofs are 1-inductive with the steps asserted in the harness. Rule (a)
 # is proved in four parts (T_RP, T_RFC of banks 0 to 7 and of banks 8 to 15,
@@ -32,14 +41,26 @@ bad: abc bmc3 -S 250
 
 # The register files' read data is left undriven and made free before prep,
 # so that no pass takes it for a constant.
+#
+# Release 2.0 hangs the gates of the queue entries' insertion fields and of
+# each bank's open row on the pseudo-channel's gated_clk. A declockgate pass
+# moves a flop from a gate's output to the gate's input clock only, so after
+# one pass those flops sit on gated_clk with their own enable, and the proof,
+# which knows a single clock, would lose the pseudo-channel gate's enable. The
+# second pass moves them on to clk with both enables ANDed. That is when the
+# real flop takes an edge, since each gate's latch holds the enable that
+# settled while its clock was low. The select fails the task if any flop is
+# left on another clock. The register files' gates drive only the free macros
+# and are dropped.
 [script]
-~release_1_1: read_slang --top window_rules_props sch_pkg.sv free_regfiles.sv ICGx4_ASAP7_75t_L.sv sch_clock_gate.sv sch_sram_32x46.sv sch_sram_128x64.sv sch_queue.sv sch_bank_table.sv sch_timing_check.sv sch_picker.sv sch_refresh.sv sch_pchan.sv sch_pim_seq.sv sch_lane.sv sch_pim_window.sv window_rules_props.sv
-release_1_1: read_slang --top window_rules_props -D RELEASE_1_1 sch_pkg.sv free_regfiles.sv ICGx4_ASAP7_75t_L.sv sch_clock_gate.sv sch_sram_32x46.sv sch_sram_128x64.sv sch_queue.sv sch_bank_table.sv sch_timing_check.sv sch_picker.sv sch_refresh.sv sch_pchan.sv sch_pim_seq.sv sch_lane.sv sch_pim_window.sv window_rules_props.sv
+read_slang --top window_rules_props sch_pkg.sv free_regfiles.sv ICGx4_ASAP7_75t_L.sv sch_clock_gate.sv sch_sram_32x46.sv sch_sram_128x64.sv sch_queue.sv sch_bank_table.sv sch_timing_check.sv sch_picker.sv sch_refresh.sv sch_pchan.sv sch_pim_seq.sv sch_lane.sv sch_pim_window.sv window_rules_props.sv
 setundef -undriven -anyseq
 prep -top window_rules_props
 formalff -declockgate
+formalff -declockgate
 memory_map
 opt -fast
+select -assert-none t:*dff* %x:+[CLK] t:*dff* %d w:clk %d
 
 [file window_rules_task.svh]
 precharge: `define RP_RULES
@@ -50,6 +71,8 @@ spacing: `define SPACING_RULES
 columns: `define COLUMN_RULES
 wrong: `define WRONG
 bad: `define PROPERTY_ONLY
+release_1_1: `define RELEASE_1_1
+release_2_0: `define RELEASE_2_0
 
 [files]
 ${FORMAL_RTL}/sch_pkg.sv

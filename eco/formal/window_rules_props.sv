@@ -183,6 +183,9 @@ module window_rules_props #(
   sch_pim_seq u_pim_seq (
     .clk        (clk),
     .rst        (rst),
+`ifdef RELEASE_2_0
+    .scan_en    (scan_en),
+`endif
     .desc_write (desc_write),
     .desc_op    (desc_op),
     .desc_row   (desc_row),
