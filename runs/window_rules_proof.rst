@@ -1,5 +1,5 @@
-PIM window start rules on release 1.2
-=====================================
+PIM window start rules on releases 1.2 and 2.0
+==============================================
 
 Release 1.2 makes the start of a PIM window keep two sets of rules that
 releases 1.0 and 1.1 broke: ``ACTAB`` waits for every activate and refresh rule
@@ -8,7 +8,7 @@ spacing and turnaround of the normal columns before it ("Ontinyent-SCH
 interface", section PIM windows). ``make eco12-formal`` proves both on the
 release 1.2 RTL, and ``make eco12-formal-bad`` shows each failing on the release
 1.1 RTL and with a wrong wait (``eco/formal/window_rules.sby``,
-``eco/formal/window_rules_props.sv``, ``mk/eco_formal_1_2.mk``). The RTL is that
+``eco/formal/window_rules_props.sv``, ``mk/window_rules_formal.mk``). The RTL is that
 of the release commit 78cf621, which the runs rebuilt with ``make eco-src
 eco12-src``.
 
@@ -212,3 +212,215 @@ undriven through ``prep``, which took it for a constant and folded the
 window's column strobe of channel 0 to zero, so that no ``MAC`` could issue and
 a column proof passed for that reason. The data is now made free before
 ``prep``, and the failing runs above show ``MAC`` issuing.
+
+Release 2.0
+-----------
+
+Release 2.0 keeps the function of release 1.2 and adds clock gates. Each
+register-file port's clock runs through its own ``sch_clock_gate``, and two
+groups of rarely loaded registers get gates of their own: the queue entries'
+insertion fields (``u_entry_gate`` in ``sch_queue``) and each bank's open row
+(``u_row_gate`` in ``sch_bank_table``). The window unit and the command path
+are those of release 1.2, so we ask the same rules of the same harness. ``make
+rel20-formal`` runs the five proofs on the release 2.0 RTL (``REL20_SRC``), and
+``make rel20-formal-bad`` the four failing runs. Their tasks are those of
+release 1.2 with ``_2_0`` added to the name.
+
+Changes to the harness
+~~~~~~~~~~~~~~~~~~~~~~
+
+No rule and no step of the proof changed. The harness changed in three places.
+
+* ``sch_pim_seq`` has a new ``scan_en`` port, which we tie to the harness's
+  ``scan_en``, held low as before. ``sch_queue`` and ``sch_bank_table`` get
+  theirs through ``sch_pchan``. The connection is made under ``RELEASE_2_0``,
+  and that define and ``RELEASE_1_1`` now come from the task header, so the
+  script has a single ``read_slang`` line.
+* ``formalff -declockgate`` runs twice. The entry and open-row gates take
+  their clock from the pseudo-channel's ``gated_clk``, not from ``clk``. One
+  pass moves each gated register onto its gate's input clock only, which left
+  76 registers (five insertion fields of 12 entries, and 16 open rows) on
+  ``gated_clk`` with their own gate's enable. The proof has a single clock and
+  would have loaded them whenever that enable was high, whether the
+  pseudo-channel's gate was open or not. The second pass moves them on to
+  ``clk`` with both enables ANDed.
+* A ``select -assert-none`` after ``opt`` fails the task if any register is
+  left on a clock other than ``clk``.
+
+The two passes are sound because a register behind two gates takes an edge
+exactly when both latches hold a high enable as ``clk`` rises, and each latch
+holds the value that its enable had at the end of the low phase, which in the
+proof is the enable's value in that cycle. A register on ``clk`` enabled by
+the AND of the two therefore takes the same value in every cycle. That the
+enables settle before the edge is a matter for the clock-gating checks of
+static timing, not for this proof. The register-file gates need no model,
+since their clocks reach only the harness's register files, which have no
+logic and return free data in every cycle. The gates then drive nothing and
+are removed with the rest of the unused logic.
+
+The failing runs of release 1.1 need a release 1.1 window with the release 2.0
+gates. ``make rel20-formal-bad`` builds it in
+``build/rel20_formal_bad/gated_1_1`` from the release 1.1 copy and the release
+2.0 patch, applied with no fuzz. The patch's one change outside the harness, the
+ID register's value in ``sch_csr``, does not apply to release 1.1 and is left
+out. The copy then differs from the release 2.0 copy only in the files that
+release 1.2 patched. The runs on the plain release 1.1 RTL remain in ``make
+eco12-formal-bad``.
+
+Results on release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make rel20-formal`` and then ``make rel20-formal-bad`` ran on commit 4373ace
+with the tools named above, one task per CPU on CPUs 8 to 11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 10 10 44
+
+   * - Task
+     - RTL
+     - Verdict
+     - Time
+     - Outcome
+   * - ``precharge_2_0``
+     - 2.0
+     - PASS
+     - 99 s
+     - (a) ``T_RP``, successful proof by k-induction
+   * - ``refresh_high_2_0``
+     - 2.0
+     - PASS
+     - 20 s
+     - (a) ``T_RFC`` of banks 8 to 15, the same
+   * - ``refresh_low_2_0``
+     - 2.0
+     - PASS
+     - 18 s
+     - (a) ``T_RFC`` of banks 0 to 7, the same
+   * - ``spacing_2_0``
+     - 2.0
+     - PASS
+     - 21 s
+     - (a) ``T_RRD`` and ``T_FAW``, the same
+   * - ``columns_2_0``
+     - 2.0
+     - PASS
+     - 14 s
+     - (b), the same
+   * - ``activate_1_1_2_0``
+     - 1.1 with 2.0 gates
+     - FAIL
+     - 511 s
+     - ``rfc_kept`` at step 269
+   * - ``columns_1_1_2_0``
+     - 1.1 with 2.0 gates
+     - FAIL
+     - 620 s
+     - ``ccd_l_kept`` and ``wtr_kept`` at step 271
+   * - ``activate_wrong_2_0``
+     - 2.0
+     - FAIL
+     - 692 s
+     - ``rfc_kept`` asked as ``T_RFC`` plus ``T_RP``, at step 270
+   * - ``columns_wrong_2_0``
+     - 2.0
+     - FAIL
+     - 474 s
+     - ``ccd_l_kept`` asked as ``T_CCD_L`` plus ``T_RCD``, at step 271
+
+``make rel20-formal`` took 113 s, set by ``precharge_2_0`` and then
+``columns_2_0`` on the same CPU, and ``make rel20-formal-bad`` 692 s. An
+earlier run of both on the same files took 110 s and 759 s. The default
+``REL20_FORMAL_CPUS`` is five CPUs, as for release 1.2, so once the proofs run
+in ``make test`` the longest task alone should set the time, about 100 s. That
+was not measured, since only four CPUs were free.
+
+The gated release 1.1 copy fails by the defect itself, at the same steps as
+the plain release 1.1 RTL. Commands at the lane, by step:
+
+.. code-block:: text
+
+   activate_1_1_2_0   T_RP 2, T_RFC 35, T_RAS 2
+     256 PREA (start-up)    260 ACT bank 8     262 REF bank 0
+     265 PREA (drain)       269 ACTAB          rfc_kept: 7 cycles since the REF
+
+   columns_1_1_2_0    T_RCD 2, T_CCD_L 167, T_WTR 9
+     256 PREA (start-up)    260 ACT bank 0     263 WR bank group 3
+     265 PREA (drain)       269 ACTAB          271 MAC
+     ccd_l_kept, wtr_kept: 8 cycles since the WR
+
+One run macro
+~~~~~~~~~~~~~
+
+The proofs of release 1.1 (``make eco-formal``) and those of the window rules
+had two copies of the same run loop. Both now call ``proof_run``
+(``mk/proof_run.mk``), which takes the ``.sby`` file, the RTL folders by
+label, the list of runs and the CPUs. Each CPU runs its share of the list in
+turn, so no two tasks ever share a CPU, where the release 1.1 loop had started
+all its tasks at once. A run counts only with the verdict listed for it, and
+the macro keeps the rules of both old loops: ``UNDECIDED`` for an ``UNKNOWN``
+whose induction step failed no assertion, ``FAIL_OTHER`` for a ``FAIL`` by a
+rule not named with the run, and ``ERROR`` for a run with no status. Both
+``.sby`` files now read their RTL folder from ``FORMAL_RTL``. The old and new
+loops gave the same verdicts and the same failing assertions, on CPUs 8 to 11,
+and so did the release 1.2 runs on the harness changed for release 2.0. The old
+loop ran on commit 6fd9a15, ``proof_run`` on commit bec8f8c, and the runs on
+the release 2.0 harness on commit 4373ace. With the old loop, ``make
+eco-formal`` and ``make eco-formal-bad`` were run in groups of four tasks to
+keep to one task per CPU.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Command
+     - Old loop
+     - ``proof_run``
+   * - ``make eco-formal``
+     - 8 PASS, 1 s
+     - 8 PASS, 2 s
+   * - ``make eco-formal-bad``
+     - 14 FAIL, 2 UNKNOWN with the induction failed, 4 s
+     - the same, 4 s
+   * - ``make eco12-formal``
+     - 5 PASS, 110 s
+     - 5 PASS, 114 s, and 107 s on the release 2.0 harness
+   * - ``make eco12-formal-bad``
+     - 4 FAIL by the named rules, 1,711 s on two CPUs (above)
+     - the same, 1,109 s on four CPUs, and 952 s on the release 2.0 harness
+
+Each new check was seen to fail once on a bad input, on the files of commit
+4373ace:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Bad input
+     - Result
+   * - ``precharge_2_0`` with one ``formalff -declockgate`` pass
+     - ERROR, the ``select`` listing ``u_pchan.u_banks.clk``, the
+       pseudo-channel's gated clock as the bank table names it
+   * - ``make rel20-formal`` with the ``2.0`` label on the release 1.2 RTL
+     - ERROR in each task, ``port 'scan_en' does not exist in 'sch_pim_seq'``
+   * - ``make rel20-formal`` with a run labelled ``2.1``
+     - ERROR, ``no RTL folder for 2.1``
+   * - ``make rel20-formal-bad`` with ``rcd_kept`` named for
+       ``columns_wrong_2_0``
+     - FAIL_OTHER, the run having failed at ``ccd_l_kept`` (482 s)
+
+Not run or not covered on release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``make test`` still runs ``make eco12-formal``, not ``make rel20-formal``,
+  and was not run.
+* The five proofs were timed on four CPUs, not on the five of the default.
+* No bad input ended ``UNKNOWN`` without a failed induction step, so the
+  ``UNDECIDED`` branch of ``proof_run`` was not seen to fail.
+* ``scan_en`` is held low, so the gates' test enable and scan shift are not
+  covered. The register-file gates are not in the proof, as the register
+  files return free data.
+* The proofs of the surviving mutants (``make formal``) keep their own run
+  loop, which takes one verdict for a whole list. They were not run, and
+  ``formal/pchan_timer_miter.sv`` and ``formal/pchan_miter.sv``, which only
+  they read, were left as they are.
