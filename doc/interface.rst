@@ -511,9 +511,9 @@ that meets a core reset.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5343_0003
+     - 0x5343_0004
      - 31:0 block and release (0x5343_0001 in release 1.0, 0x5343_0002 in
-       release 1.1)
+       release 1.1, 0x5343_0003 in release 1.2)
    * - 0x004
      - ``STATUS``
      - RO
