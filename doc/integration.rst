@@ -13,8 +13,9 @@ registers are in "Ontinyent-SCH interface", and the design and its budgets in
 Figures measured on the layout name the run record that gave them. Most come
 from the layout of release 1.0, which the sixth whole sign-off judged and the
 release run rebuilt unchanged ("Release 1.0"). Release 1.1 changes that layout
-by a functional ECO, and release 1.2 changes the layout of 1.1 by another. The
-next sections give what moved. Pin positions,
+by a functional ECO, and release 1.2 changes the layout of 1.1 by another.
+Release 2.0 is the function of release 1.2 laid out afresh with clock gates that
+cut its power. The next sections give what moved. Pin positions,
 supply straps and scan chains are generated with the views from the same final
 database and are given in "Ontinyent-SCH pin table".
 
@@ -129,6 +130,67 @@ port budgets are unchanged. Chain 7 takes the 26 new flops, so a full shift is
 9 cycles longer than with release 1.1. The hand-off views of release 1.2 come
 from its final database (``make``), and those of releases 1.1 and 1.0 still
 build with ``make views RELEASE=1.1`` and ``RELEASE=1.0``.
+
+Release 2.0
+-----------
+
+Release 2.0 has the function of release 1.2, and ``ID`` reads 0x5343_0004. Its
+register-file ports are clocked only in the cycles that read or write them, and
+the queue entries' insertion fields and the banks' open rows sit behind clock
+gates of their own ("Ontinyent-SCH specification", section Release 2.0 power).
+The layout was built afresh from its RTL on the floorplan of release 1.0. The
+outline, every port, pin shape, pin position and the pin order are those of
+release 1.2, as the release's frozen check against the 1.2 layout shows, and
+so are the supply straps, the register map, the interface's timing and the
+format of every view, so release 2.0 drops into the chip in place of release
+1.2. The cells and nets inside differ throughout, so the views of release 1.2
+do not describe it: take its own from ``make``. The interface now also states
+when a refresh issues and the register port's acknowledge latency, around each
+reset too, which hold for release 1.2 as well.
+
+The figures that moved, from the whole sign-off of release 2.0 against the
+release run of release 1.2 ("Release 2.0 power"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 2.0
+   * - power at TT, ``workload`` run
+     - 92.0 mW
+     - 42.2 mW
+   * - power at TT, ``pim`` run
+     - 88.3 mW
+     - 27.4 mW (first layout of 2.0)
+   * - setup slack, func, SS (a lane output)
+     - +29.0 ps
+     - +24.9 ps
+   * - hold slack, FF
+     - +7.7 ps
+     - +8.1 ps
+   * - core_clk insertion delay and skew
+     - 268.8 and 57.9 ps
+     - 282.5 and 70.7 ps
+   * - lane window worst offset and spread
+     - 14.9 and 58.9 ps
+     - 19.5 and 66.0 ps
+   * - static drop, worse rail
+     - 1.53%
+     - 0.86%
+   * - placed cells
+     - 93,065
+     - 84,628
+   * - scan chains
+     - 877 to 903 flops
+     - 880 or 881 flops (chain 15: 69)
+
+The power figures rest on the register files' Liberty views, which charge every
+clock edge, so they are estimates. The static drop of release 1.2, with every
+register-file clock running in every cycle, remains the grid's worst case. The
+hand-off views of release 2.0 come from its final database (``make``), and those
+of releases 1.2, 1.1 and 1.0 still build with ``make views RELEASE=1.2``,
+``RELEASE=1.1`` and ``RELEASE=1.0``.
 
 Views
 -----

@@ -5,6 +5,7 @@
 # make rel20-final      every layout stage of release 2.0, from synthesis to the final DEF and netlist
 # make rel20-gds        its GDS
 # make rel20-place      the stages through detailed placement, and rel20-equiv the equivalence of the placed netlist
+# make rel20-picture    doc/layout.png from its GDS
 # make own-checks-rel20 the own checks on its layout, netlist, scan chains and RTL
 #
 # The stages are those of release 1.0 (the make rules, scripts and settings of the flow), run in a make of their
@@ -31,7 +32,7 @@ REL20_MAKE = $(MAKE) --no-print-directory REL20_INNER=1 FLOW_DIR=$(REL20_FLOW) S
     RTL_FILES="$(REL20_RTL_FILES)" EQUIV_DIR=$(REL20_DIR)/equiv \
     EQUIV_REAL=$(abspath $(realpath $(BUILD)))/release_2_0/equiv
 
-.PHONY: rel20-src rel20-synth rel20-place rel20-equiv rel20-final rel20-gds rel20-force own-checks-rel20
+.PHONY: rel20-src rel20-synth rel20-place rel20-equiv rel20-final rel20-gds rel20-force rel20-picture own-checks-rel20
 
 # The flow's make reads this file too, and must not see these rules for its own targets.
 ifndef REL20_INNER
@@ -67,6 +68,10 @@ $(REL20_FINAL_DEF) $(REL20_FINAL_NETLIST): $(REL20_SRC)/applied rel20-force
 rel20-gds: $(REL20_FINAL_GDS)
 $(REL20_FINAL_GDS): $(REL20_FINAL_DEF) rel20-force
 	@$(REL20_MAKE) gds
+
+# Layout picture of the latest release
+rel20-picture: $(REL20_FINAL_GDS)
+	@$(REL20_MAKE) picture
 
 # Own checks on the layout, its netlist, its scan chains and the patched RTL
 own-checks-rel20: $(REL20_SRC)/applied

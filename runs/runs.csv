@@ -23,3 +23,4 @@ eco12-build-1,12,ECO sign-off without the bench checks,92990,not recorded,not re
 eco12-build-2,12,"ECO whole sign-off, stopped after electrical failed",not recorded,not recorded,not recorded,not recorded,not recorded,not run,not recorded,eco_1_2.rst
 eco12-record,12,ECO whole sign-off,93065,0.0290,0.0,0.0077,0,0,14672,eco_1_2.rst
 release-1.2,12,sign-off,93065,0.0290,0.0,0.0077,0,0,14672,release_1_2.rst
+rel20-record,12,whole sign-off of release 2.0,84628,0.0249,0.0,0.0081,0,0,13968,power_2_0.rst

@@ -31,6 +31,22 @@ ontinyent_sch_1_2,setup_slack_ns,0.028997
 ontinyent_sch_1_2,synth_cells,83728
 ontinyent_sch_1_2,timed_endpoints,54898
 ontinyent_sch_1_2,wire_length_um,580342
+ontinyent_sch_2_0,bench_column_commands_per_kcycle,8000
+ontinyent_sch_2_0,bench_idle_activate_cycles,4
+ontinyent_sch_2_0,cell_area_um2,12027.3
+ontinyent_sch_2_0,core_area_um2,23474.8
+ontinyent_sch_2_0,die_area_um2,24155.4
+ontinyent_sch_2_0,excepted_endpoints,13662
+ontinyent_sch_2_0,exceptions,18
+ontinyent_sch_2_0,hold_slack_ns,0.008125
+ontinyent_sch_2_0,max_delays_ns,1.1
+ontinyent_sch_2_0,multicycles,-1
+ontinyent_sch_2_0,period_ns,1.1111
+ontinyent_sch_2_0,power_mw,42.2397
+ontinyent_sch_2_0,setup_slack_ns,0.024897
+ontinyent_sch_2_0,synth_cells,76523
+ontinyent_sch_2_0,timed_endpoints,55392
+ontinyent_sch_2_0,wire_length_um,532062
 ontinyent_sch_eco,bench_column_commands_per_kcycle,8000
 ontinyent_sch_eco,bench_idle_activate_cycles,4
 ontinyent_sch_eco,cell_area_um2,12544.6
