@@ -9,10 +9,10 @@ activate_1_1: precharge refresh spacing release_1_1 bad
 columns_1_1: columns release_1_1 bad
 activate_wrong: refresh wrong bad
 columns_wrong: columns wrong bad
-precharge_2_0: precharge release_2_0
+precharge_2_0: precharge release_2_0 rows_free
 refresh_low_2_0: refresh low release_2_0
 refresh_high_2_0: refresh high release_2_0
-spacing_2_0: spacing release_2_0
+spacing_2_0: spacing release_2_0 rows_free
 columns_2_0: columns release_2_0
 activate_1_1_2_0: precharge refresh spacing release_1_1 release_2_0 bad
 columns_1_1_2_0: columns release_1_1 release_2_0 bad
@@ -52,6 +52,19 @@ bad: abc bmc3 -S 250
 # settled while its clock was low. The select fails the task if any flop is
 # left on another clock. The register files' gates drive only the free macros
 # and are dropped.
+#
+# In the T_RP and activate spacing proofs of release 2.0 the open rows and the
+# queue entries' rows and tags are cut into free values, because with the
+# packed fields the induction step of T_RP runs past the time-out. A cut value
+# can take any value in any cycle, the real one included, so every trace of
+# the RTL is still a trace of the model and a proof on the model holds on the
+# RTL. No rule or step reads a row or a tag, which decide only row hits,
+# ordering hazards and the order of region requests behind the PIM sets. The
+# first select fails the task if a name no longer matches, and the second if
+# any assertion reads a cut bit through logic alone, checked bit by bit on a
+# mapped copy of the model. The lane's row collision assertion is left out of
+# that check. It reads the OR of the whole row command, but a granted row is
+# sent only in an ACT, whose top bit is set, so the OR never depends on it.
 [script]
 read_slang --top window_rules_props sch_pkg.sv free_regfiles.sv ICGx4_ASAP7_75t_L.sv sch_clock_gate.sv sch_sram_32x46.sv sch_sram_128x64.sv sch_queue.sv sch_bank_table.sv sch_timing_check.sv sch_picker.sv sch_refresh.sv sch_pchan.sv sch_pim_seq.sv sch_lane.sv sch_pim_window.sv window_rules_props.sv
 setundef -undriven -anyseq
@@ -61,6 +74,14 @@ formalff -declockgate
 memory_map
 opt -fast
 select -assert-none t:*dff* %x:+[CLK] t:*dff* %d w:clk %d
+rows_free: select -assert-count 3 w:u_pchan.u_banks.open_row_q w:u_pchan.u_queue.row_q w:u_pchan.u_queue.tag_q
+rows_free: cutpoint w:u_pchan.u_banks.open_row_q w:u_pchan.u_queue.row_q w:u_pchan.u_queue.tag_q
+rows_free: design -save cut
+rows_free: dffunmap
+rows_free: techmap
+rows_free: splitnets
+rows_free: select -assert-none t:$anyseq n:*cutpoint* %i %co*:-$_DFF_P_[D] t:$check t:$assert %u n:u_lane.no_even_row_collision %d %i
+rows_free: design -load cut
 
 [file window_rules_task.svh]
 precharge: `define RP_RULES
