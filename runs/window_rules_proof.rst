@@ -409,12 +409,129 @@ Each new check was seen to fail once on a bad input, on the files of commit
        ``columns_wrong_2_0``
      - FAIL_OTHER, the run having failed at ``ccd_l_kept`` (482 s)
 
+Packed queue fields and open rows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The runs above were made on the first form of the release 2.0 patch, in which
+the gated queue fields (``bank_q``, ``row_q`` and ``tag_q`` in ``sch_queue``)
+and the open rows (``open_row_q`` in ``sch_bank_table``) were unpacked arrays.
+Written on several gated clocks, each of them was read as a memory with one
+write port per entry or bank, which the sign-off's RTL comparison and mutant
+proofs could not take. The patch now declares the four as packed arrays. In
+the run of ``make rel20-formal`` on commit ebc9289, the first with the packed
+arrays, ``precharge_2_0`` reached its 600 s time-out with the induction step
+still open, and ``spacing_2_0`` took 133 s.
+
+We first checked that the unpacked form had been modelled correctly. Before
+``formalff`` the four memories had 12 or 16 write ports, each clocked by its
+own ``entry_clk`` or ``row_clk``. The first pass moved every port to
+``gated_clk`` (``u_pchan.u_banks.clk`` in the log) and ANDed its write enable
+with the input of its gate's latch. The second moved it to ``clk`` and ANDed
+in the pseudo-channel gate's enable, exactly as for the flops, and
+``memory_map`` then built one register per bit. A study proof confirmed this
+on both forms. Shadow copies of the four fields, loaded on ``clk`` whenever
+the pseudo-channel gate's enable and the entry's insertion or the bank's
+activate were both high, stayed equal to the fields (1-induction, PASS in
+about 9 s on each form), and a shadow loaded in every cycle failed at once.
+The ports were therefore written exactly when the real registers are.
+
+The two forms give the same model, with 1,907 state bits and the same 79
+assertions, and differ only in the netlist's shape. ``memory_map`` had built
+1,347 one-bit registers, each with its own write mux, where the packed form
+has 835 wider registers with enables. Yices's time on the ``T_RP`` induction
+step depends on that shape, and we could not tie it to one structure. Splitting
+the packed registers into single bits, as ``memory_map`` had, did not bring
+the old time back.
+
+The fix takes the open rows and the entries' rows and tags as free values in
+``precharge_2_0`` and ``spacing_2_0`` (the ``rows_free`` tasks of the ``.sby``
+file, with ``cutpoint`` after the clock select). A cut signal can take any
+value in any cycle, its real value among them, so the cut model has every
+trace of the RTL and a proof on it holds on the RTL. No rule or step reads a
+row or a tag. They decide only row hits, ordering hazards and the order of
+region requests. The granted bank, which the steps read, is not cut. Two
+selects guard the cut. One fails the task if the three names no longer match,
+and the other if a cut bit reaches an assertion through logic alone, checked
+bit by bit on a mapped copy of the model. The lane's row collision assertion
+is left out of that check. It reads the OR of the whole row command, but a
+granted row is sent only in an ACT, whose top bit is set, so the OR never
+depends on the row. It still passes on the cut model.
+
+The study runs below used the harness of commit 15cedf3 with the cuts and
+splits added as task options, one task per CPU on CPUs 8 to 14. They are not
+kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - ``precharge_2_0`` model
+     - Result
+   * - Unpacked fields (first patch)
+     - PASS, 112 s
+   * - Packed fields
+     - TIMEOUT at 601 s (commit ebc9289)
+   * - Packed, registers split into single bits
+     - no verdict after 15 min, stopped
+   * - Packed, induction depth 2
+     - no verdict after 15 min, stopped
+   * - Packed, ``abc pdr``
+     - no verdict after 8 min, stopped
+   * - Cut open rows and tags
+     - no verdict after 9 min, stopped
+   * - Cut open rows and tags, and the entries' conflict bits
+     - no verdict after 9 min, stopped
+   * - Cut open rows and tags, and the row comparisons
+     - no verdict after 10 min, stopped
+   * - Cut entry rows alone
+     - no verdict after 5 min, stopped
+   * - Cut open rows, entry rows and tags
+     - PASS, 158 s and 199 s, 190 s with the registers split, 231 s at depth 2
+
+Cutting ``spacing_2_0`` the same way brought it from 133 s to 53 s in the
+study. The release 1.2 tasks and the other seven release 2.0 tasks read the
+same configuration as before, which ``sby --dumpcfg`` showed for every task.
+``make rel20-formal`` and ``make eco12-formal`` then ran on commit 4850d50,
+``make rel20-formal-bad`` beside the latter, with the same tools, one task per
+CPU.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Run
+     - Commit ebc9289
+     - Commit 4850d50
+   * - ``precharge_2_0``
+     - TIMEOUT, 601 s
+     - PASS, 208 s
+   * - ``spacing_2_0``
+     - PASS, 133 s
+     - PASS, 66 s
+   * - ``refresh_high_2_0``, ``refresh_low_2_0``, ``columns_2_0``
+     - PASS, 17 s, 22 s, 23 s
+     - PASS, 17 s, 18 s, 18 s
+   * - ``make rel20-formal``, CPUs 8 to 12
+     - fails, 601 s
+     - 5 PASS, 208 s
+   * - ``make rel20-formal-bad``, CPUs 8 to 11
+     - not run
+     - 4 FAIL by the named rules, 981 s
+   * - ``make eco12-formal``, CPUs 12 to 14
+     - not run
+     - 5 PASS, 135 s (``precharge`` 111 s)
+
+Each new select was seen to fail once on a bad input, on the files of commit
+4850d50. ``precharge_2_0`` on a copy of the unpacked form ended ERROR with
+``selection contains 0 elements instead of the asserted 3``, and with
+``bank_q`` added to the cut it ended ERROR with the second select listing
+``rp_kept`` and four step assertions that read the granted bank.
+
 Not run or not covered on release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* ``make test`` still runs ``make eco12-formal``, not ``make rel20-formal``,
-  and was not run.
-* The five proofs were timed on four CPUs, not on the five of the default.
+* The five proofs were timed on four CPUs on commit 4373ace, and on the five
+  of the default on commit 4850d50.
 * No bad input ended ``UNKNOWN`` without a failed induction step, so the
   ``UNDECIDED`` branch of ``proof_run`` was not seen to fail.
 * ``scan_en`` is held low, so the gates' test enable and scan shift are not
@@ -424,3 +541,12 @@ Not run or not covered on release 2.0
   loop, which takes one verdict for a whole list. They were not run, and
   ``formal/pchan_timer_miter.sv`` and ``formal/pchan_miter.sv``, which only
   they read, were left as they are.
+* ``make test``, which runs ``make rel20-formal`` beside the bench checks in
+  CI, was not run with the cut.
+* The solver's time on the packed form has no single cause that we could
+  name. The cut's margin, 208 s against the 600 s time-out, is measured and
+  not bounded, and a later Yosys or Yices may move it.
+* The lane's row collision assertion is exempt from the cut check by the
+  argument above, not by a check.
+* The shadow proofs and the study runs were made with task options that are
+  not kept in the repository.
