@@ -432,7 +432,8 @@ in the pseudo-channel gate's enable, exactly as for the flops, and
 on both forms. Shadow copies of the four fields, loaded on ``clk`` whenever
 the pseudo-channel gate's enable and the entry's insertion or the bank's
 activate were both high, stayed equal to the fields (1-induction, PASS in
-about 9 s on each form), and a shadow loaded in every cycle failed at once.
+about 9 s on each form). A shadow loaded in every cycle failed at once on the
+packed form.
 The ports were therefore written exactly when the real registers are.
 
 The two forms give the same model, with 1,907 state bits and the same 79
@@ -468,9 +469,9 @@ kept in the repository.
    * - ``precharge_2_0`` model
      - Result
    * - Unpacked fields (first patch)
-     - PASS, 112 s
+     - PASS, 112 s (an earlier run, read from its log)
    * - Packed fields
-     - TIMEOUT at 601 s (commit ebc9289)
+     - TIMEOUT at 601 s (commit ebc9289, read from its log)
    * - Packed, registers split into single bits
      - no verdict after 15 min, stopped
    * - Packed, induction depth 2
@@ -548,5 +549,6 @@ Not run or not covered on release 2.0
   not bounded, and a later Yosys or Yices may move it.
 * The lane's row collision assertion is exempt from the cut check by the
   argument above, not by a check.
-* The shadow proofs and the study runs were made with task options that are
-  not kept in the repository.
+* The shadow proofs ran on a copy of the harness with the shadow registers
+  added, and the study runs with task options added. Neither is kept in the
+  repository.
