@@ -10,12 +10,13 @@
 
 SAME_DIR := $(BUILD)/rel20_same
 SAME_CPUS ?= 4 5 6 7
-SAME_BAD := entry bank port scan
+SAME_BAD := entry bank port descriptor scan
 
 SAME_CPU_prove = $(firstword $(SAME_CPUS))
 SAME_CPU_entry = $(firstword $(SAME_CPUS))
 SAME_CPU_bank = $(or $(word 2,$(SAME_CPUS)),$(firstword $(SAME_CPUS)))
 SAME_CPU_port = $(or $(word 3,$(SAME_CPUS)),$(firstword $(SAME_CPUS)))
+SAME_CPU_descriptor = $(SAME_CPU_port)
 SAME_CPU_scan = $(or $(word 4,$(SAME_CPUS)),$(firstword $(SAME_CPUS)))
 
 # Wrong copies of the patch
@@ -27,11 +28,13 @@ SAME_EDIT_bank := s/\.enable     (act_here),$$/.enable     (act_valid \&\& act_b
 SAME_LINES_bank := 1
 SAME_EDIT_port := s/\.enable     (read_enable),$$/.enable     (write_enable),/
 SAME_LINES_port := 2
+SAME_EDIT_descriptor := $(SAME_EDIT_port)
+SAME_LINES_descriptor := $(SAME_LINES_port)
 
 # Scope of each run: the top, its parameters, its clocks and the test enables held low in each release.
-# The wrong open-row and read gates run on the pseudo-channel and on the payload register file, where their
-# traces take seconds. At the top the open-row trace took 25 minutes, and no read-gate trace was found in 30.
-# Empty SAME_TOP_bank, SAME_PARAMS_bank and SAME_CLOCKS_bank on the command line run bank at the top.
+# The wrong open-row and read gates run on the pseudo-channel and on each register file, where their traces
+# take seconds or minutes. At the top the solver took 25 and 16 minutes to find them. Emptying a run's
+# SAME_TOP_, SAME_PARAMS_, SAME_CLOCKS_ and SAME_TIE_ variables on the command line runs it at the top.
 SAME_TOP = $(or $(SAME_TOP_$*),ontinyent_sch)
 SAME_CLOCKS = $(or $(SAME_CLOCKS_$*),core_clk$(comma)cfg_clk)
 SAME_TIE_OLD = $(if $(filter scan,$*),,$(or $(SAME_TIE_OLD_$*),scan_en))
@@ -43,6 +46,10 @@ SAME_TOP_port := sch_sram_32x46
 SAME_CLOCKS_port := clk
 SAME_TIE_OLD_port := none
 SAME_TIE_NEW_port := test_enable
+SAME_TOP_descriptor := sch_sram_128x64
+SAME_CLOCKS_descriptor := clk
+SAME_TIE_OLD_descriptor := none
+SAME_TIE_NEW_descriptor := test_enable
 comma := ,
 
 .PHONY: rel20-same rel20-same-bad $(addprefix same-run-,prove $(SAME_BAD))
@@ -93,7 +100,7 @@ define same_verdicts
 	  assertion=$$(grep -o 'failed assertion same_miter\.[a-z_]*' $$dir/sby.log | sed 's/.*\.//' | sort -u | tr '\n' ' '); \
 	  if [ $$verdict = FAIL ] && ! echo "$$assertion" | grep -qE '^(registers|outputs)_same'; then verdict=FAIL_OTHER; fi; \
 	  [ $$verdict = $(2) ] || failed=1; \
-	  printf '%-6s %-10s miter %4s s, proof %5s s  %s%s\n' $$run $$verdict "$$(cat $$dir/miter.seconds 2>/dev/null)" \
+	  printf '%-10s %-10s miter %4s s, proof %5s s  %s%s\n' $$run $$verdict "$$(cat $$dir/miter.seconds 2>/dev/null)" \
 	    "$$(cat $$dir/sby.seconds 2>/dev/null)" "$$assertion" "$$(cat $$dir/miter.txt 2>/dev/null)"; \
 	done; \
 	exit $$failed
