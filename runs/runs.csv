@@ -24,3 +24,4 @@ eco12-build-2,12,"ECO whole sign-off, stopped after electrical failed",not recor
 eco12-record,12,ECO whole sign-off,93065,0.0290,0.0,0.0077,0,0,14672,eco_1_2.rst
 release-1.2,12,sign-off,93065,0.0290,0.0,0.0077,0,0,14672,release_1_2.rst
 rel20-record,12,whole sign-off of release 2.0,84628,0.0249,0.0,0.0081,0,0,13968,power_2_0.rst
+release-2.0,12,sign-off,84628,0.0249,0.0,0.0081,0,0,13968,release_2_0.rst
