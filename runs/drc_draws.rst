@@ -488,3 +488,62 @@ Not checked
 * The folders of seeds 7 and 11 on release 1.1 were no longer on disk when the
   corner rule was added, so those two draws are still not counted in the
   release 1.1 map.
+
+Release 2.0
+-----------
+
+The layout is ``build/release_2_0/flow/final.gds`` (sha256 ``022f445c3318...``),
+the layout of the whole run and of the release run, judged with
+``signoff/ontinyent_sch_2_0.toml``. The default draw is that of the whole run
+in the main build. Three seeded draws, seeds 2 to 4, ran on the drc check
+alone, side by side on three cores each::
+
+    signoff run signoff/ontinyent_sch_2_0.toml --only drc --seed N -j 3 --out build/signoff/drc_2_0_seedN
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Folder under build/signoff
+     - Windows
+     - Markers beyond the stock rules
+     - Stock markers
+     - drc check
+     - DRC time
+   * - default
+     - ``rel20_full``
+     - 52
+     - 0
+     - 24,886
+     - PASS
+     - in the whole run
+   * - 2
+     - ``drc_2_0_seed2``
+     - 52
+     - 0
+     - 25,191
+     - PASS
+     - 590 s
+   * - 3
+     - ``drc_2_0_seed3``
+     - 52
+     - 0
+     - 25,731
+     - PASS
+     - 588 s
+   * - 4
+     - ``drc_2_0_seed4``
+     - 52
+     - 0
+     - 25,810
+     - PASS
+     - 577 s
+
+From ``python3 scripts/drc_windows.py`` on the four folders::
+
+    layout 022f445c3318: 144 of 260 windows checked by 4 draws, 116 unchecked
+
+The release's plan asks for ten seeded draws. Seeds 5 to 11 were not run, so
+116 windows of the 2.0 layout have not been checked by the deck. Every cell of
+release 2.0 was placed afresh, so no window is covered by the draws of the
+earlier releases.
