@@ -495,8 +495,8 @@ Release 2.0
 The layout is ``build/release_2_0/flow/final.gds`` (sha256 ``022f445c3318...``),
 the layout of the whole run and of the release run, judged with
 ``signoff/ontinyent_sch_2_0.toml``. The default draw is that of the whole run
-in the main build. Three seeded draws, seeds 2 to 4, ran on the drc check
-alone, side by side on three cores each::
+in the main build. Six seeded draws, seeds 2 to 7, ran on the drc check
+alone, three at a time on three cores each::
 
     signoff run signoff/ontinyent_sch_2_0.toml --only drc --seed N -j 3 --out build/signoff/drc_2_0_seedN
 
@@ -538,12 +538,33 @@ alone, side by side on three cores each::
      - 25,810
      - PASS
      - 577 s
+   * - 5
+     - ``drc_2_0_seed5``
+     - 52
+     - 0
+     - 24,982
+     - PASS
+     - 584 s
+   * - 6
+     - ``drc_2_0_seed6``
+     - 52
+     - 0
+     - 25,711
+     - PASS
+     - 599 s
+   * - 7
+     - ``drc_2_0_seed7``
+     - 52
+     - 0
+     - 27,203
+     - PASS
+     - 596 s
 
-From ``python3 scripts/drc_windows.py`` on the four folders::
+From ``python3 scripts/drc_windows.py`` on the seven folders::
 
-    layout 022f445c3318: 144 of 260 windows checked by 4 draws, 116 unchecked
+    layout 022f445c3318: 190 of 260 windows checked by 7 draws, 70 unchecked
 
-The release's plan asks for ten seeded draws. Seeds 5 to 11 were not run, so
-116 windows of the 2.0 layout have not been checked by the deck. Every cell of
+The release's plan asks for ten seeded draws. Seeds 8 to 11 were not run, so
+70 windows of the 2.0 layout have not been checked by the deck. Every cell of
 release 2.0 was placed afresh, so no window is covered by the draws of the
 earlier releases.
