@@ -178,7 +178,7 @@ patch declares them packed (``runs/power_2_0.rst``, section What failed on the
 way). ``make rel20-same`` on the released patch, on CPUs 8 to 11 in the main
 build, paired all 689 registers of release 1.2 and left only the 248 gate
 latches of 2.0 alone, as before, but its base case had not passed its second
-step after 10 minutes, where the first form took five minutes in all. It was
+step after 30 minutes, where the first form took five minutes in all. It was
 still running when this was written, under its time limit of an hour, so the
 proof of the released RTL against release 1.2 is open. The window-rule proofs
 met the same slowdown on the packed form (``runs/window_rules_proof.rst``).
