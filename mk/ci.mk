@@ -30,7 +30,8 @@ test-bench-rel20: rel20-src
 
 # Constraints and taps on the placed layout of release 2.0, after the flow's own checks and the equivalence check
 test-early-rel20: rel20-equiv
-	signoff run signoff/$(TOP)_2_0.toml -j 4 --early $(REL20_PLACED_DEF) --out $(BUILD)/signoff/early_rel20
+	taskset -c $(CI_SIDE_CPUS) signoff run signoff/$(TOP)_2_0.toml -j 4 --early $(REL20_PLACED_DEF) \
+	    --out $(BUILD)/signoff/early_rel20
 
 # Floorplan and scan targets on the placed layout of release 2.0, whose outline release 1.0 sized
 test-floorplan-rel20: rel20-place floorplan
