@@ -10,5 +10,9 @@ SHELL := /bin/bash
 BUILD := build
 TOP := ontinyent_sch
 
+# The open flow's folder, which holds the kit's views; the machine sets it, and this is where it sits there
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 include $(sort $(wildcard mk/*.mk))
 include $(sort $(wildcard tools/*.mk))
