@@ -162,7 +162,7 @@ release run of release 1.2 ("Release 2.0 power"):
      - 42.2 mW
    * - power at TT, ``pim`` run
      - 88.3 mW
-     - 27.4 mW (first layout of 2.0)
+     - 27.4 mW
    * - setup slack, func, SS (a lane output)
      - +29.0 ps
      - +24.9 ps
