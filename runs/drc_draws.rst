@@ -495,8 +495,9 @@ Release 2.0
 The layout is ``build/release_2_0/flow/final.gds`` (sha256 ``022f445c3318...``),
 the layout of the whole run and of the release run, judged with
 ``signoff/ontinyent_sch_2_0.toml``. The default draw is that of the whole run
-in the main build. Six seeded draws, seeds 2 to 7, ran on the drc check
-alone, three at a time on three cores each::
+in the main build. Ten seeded draws, seeds 2 to 11, ran on the drc check
+alone, three or four at a time on three cores each (seeds 8 to 11 on commit
+3b50fd1, after the release)::
 
     signoff run signoff/ontinyent_sch_2_0.toml --only drc --seed N -j 3 --out build/signoff/drc_2_0_seedN
 
@@ -559,12 +560,55 @@ alone, three at a time on three cores each::
      - 27,203
      - PASS
      - 596 s
+   * - 8
+     - ``drc_2_0_seed8``
+     - 52
+     - 0
+     - 26,032
+     - PASS
+     - 613 s
+   * - 9
+     - ``drc_2_0_seed9``
+     - 52
+     - 0
+     - 24,995
+     - PASS
+     - 600 s
+   * - 10
+     - ``drc_2_0_seed10``
+     - 52
+     - 0
+     - 25,074
+     - PASS
+     - 617 s
+   * - 11
+     - ``drc_2_0_seed11``
+     - 52
+     - 0
+     - 25,889
+     - PASS
+     - 620 s
 
-From ``python3 scripts/drc_windows.py`` on the seven folders::
+From ``python3 scripts/drc_windows.py --map`` on the eleven folders::
 
-    layout 022f445c3318: 190 of 260 windows checked by 7 draws, 70 unchecked
+    layout 022f445c3318: 220 of 260 windows checked by 11 draws, 40 unchecked
+      row  columns 0 to 19, draws per window, . unchecked
+       12  ......31.13......11.
+       11  3113.111.321.21.3212
+       10  22321..5532221.1252.
+        9  .3222115333531425413
+        8  44333241115332222411
+        7  1.32421313443111243.
+        6  .13324221131662.2.22
+        5  312234333143.2233442
+        4  .3332234433433425245
+        3  3.3636.3143..2211533
+        2  11353661347321133322
+        1  44311321146423.2581.
+        0  121..3112221.113131.
 
-The release's plan asks for ten seeded draws. Seeds 8 to 11 were not run, so
-70 windows of the 2.0 layout have not been checked by the deck. Every cell of
+The default draw and the ten seeded draws that the release's plan asks for
+found no marker beyond the stock rules. Forty windows of the 2.0 layout, 14 of
+them in row 12 along the macro row, were checked by none of them. Every cell of
 release 2.0 was placed afresh, so no window is covered by the draws of the
 earlier releases.
