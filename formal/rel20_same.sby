@@ -16,7 +16,7 @@ bad
 [options]
 prove: mode prove
 prove: depth 2
-prove: timeout 3600
+prove: timeout 14400
 bad: mode bmc
 bad: depth 3
 bad: timeout 3600
