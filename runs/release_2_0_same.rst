@@ -15,7 +15,10 @@ The equivalence check of the flow compares a 2.0 netlist with the 2.0 RTL, so a
 wrong enable term in the patch would pass it. ``make rel20-same`` proves that
 the 2.0 RTL, with its ID set back, gives the same value as the 1.2 RTL at every
 output in every step, for every input sequence, from any start in which both
-hold the same registers. It passed on commit 6fd9a15's sources.
+hold the same registers. On the released patch it proves this for each of the
+four channels and checks that nothing outside them differs (section The
+released patch). The whole-top run below was made on the first form of the
+patch, on commit 6fd9a15's sources.
 
 How it is proved
 ----------------
@@ -169,16 +172,157 @@ the gated clocks differ by design. Scan shift and capture, the register
 files' behaviour beyond their simulation model and the gated clocks' timing
 are outside the claim, as the assumptions say.
 
-On the released patch
----------------------
+The released patch
+------------------
 
 The runs above were made on the first form of ``release/rtl_2_0.patch``, in
 which the gated queue fields and open rows were unpacked arrays. The released
-patch declares them packed (``runs/power_2_0.rst``, section What failed on the
-way). ``make rel20-same`` on the released patch, on CPUs 8 to 11 in the main
-build, paired all 689 registers of release 1.2 and left only the 248 gate
-latches of 2.0 alone, as before, but its base case had not passed its second
-step after 30 minutes, where the first form took five minutes in all. It was
-still running when this was written, under its time limit of an hour, so the
-proof of the released RTL against release 1.2 is open. The window-rule proofs
-met the same slowdown on the packed form (``runs/window_rules_proof.rst``).
+patch declares ``bank_q``, ``row_q``, ``tag_q`` and ``open_row_q`` packed
+(``runs/power_2_0.rst``, section What failed on the way).
+
+Word order
+~~~~~~~~~~
+
+The reader of the RTL puts word 0 of an unpacked array at the top bits of the
+register and word 0 of a packed array at the bottom bits. The first run on the
+released patch paired the 1.2 and 2.0 registers by name and width alone, so
+it compared entry 0 of release 1.2 with entry 11 of release 2.0, and made 2.0
+read its entries in the opposite order. That model was wrong. It was stopped
+undecided after 30 minutes, and its result would have meant nothing.
+``formal/same_miter.py`` now reads from the release patch every field that
+turns from an unpacked into a packed array, a removed ``logic [H:L] NAME [N];``
+and an added ``logic [..][H:L] NAME;``, and pairs each such register word by
+word: release 2.0 reads the 1.2 register with its words reversed, and each
+assertion compares the same entries. Registers of one word under the same
+name, such as the refresh unit's ``bank_q``, are left as they are. At the top
+it pairs 32 registers so, eight of each field. The run fails if a field names
+no register (``--words-required``, on all runs but those of a lone register
+file). Each of these fails as it should, run by hand on the ``prove`` run's
+``ports.il``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Bad input
+     - Result
+   * - the patch with ``tag_q`` renamed ``tag_x`` in both declarations
+     - ``packed fields that name no shared register: tag_x``
+   * - the patch with the packed ``tag_q`` declared with 9-bit words
+     - ``tag_q has words of 8 bits before and 9 after``
+   * - the release 1.2 patch, which packs no field
+     - ``no field turns from unpacked to packed``
+   * - the ``words`` run of ``make rel20-same-bad``: the released RTL on one
+       pseudo-channel, paired bit by bit
+     - FAIL, ``outputs_same`` at step 0, on ``row_cmd``
+
+The whole top
+~~~~~~~~~~~~~
+
+With the words paired, the whole-top miter on the released patch merges all
+but 116 register groups (50,544 bits a side). Besides the gated groups, 672
+bits of six per-entry flags (``row_hit_q``, ``row_candidate_q``,
+``miss_waiting_q``, ``hit_any_q``, ``col_candidate_q``, ``capped_q``) stay
+apart, because release 1.2 reads an unpacked array with the inverted index
+and a range check, and release 2.0 reads the packed one by the index alone,
+so the solver must show the two readers equal. On the released patch with
+the new miter, the ``prove`` run's base case passed in 35 minutes (20:57 to
+21:33) and its induction step was still open at SymbiYosys's time limit of an
+hour. The same induction step, run alone from that run's model on CPU 9 with
+the same solver and depth (``yosys-smtbmc -s z3 -i -t 2``), ended
+``Temporal induction successful`` and ``PASSED`` after 4,926 s. With yices it
+had not ended after an hour and was stopped. So the whole top is proved, by a
+base case and an induction step of one model, but in two runs, one of them by
+hand. ``make rel20-same-top`` runs the whole proof in one run, now with a
+time limit of four hours. ABC's ``&fraig -x`` on a gate-level copy of the
+miter merged those readers, but the solver's base case was slower on the
+gate-level model and the try was stopped after 17 minutes.
+
+Channel by channel
+~~~~~~~~~~~~~~~~~~
+
+``make rel20-same`` proves the claim for each of the four channels
+(``sch_channel`` with ``CHANNEL_INDEX`` 0 to 3 and a queue depth of 12), with
+the same miter, scan enable held low, and ``clk`` free, and then checks that
+the proof carries over to the top:
+
+* ``formal/same_scope.py`` compares the two releases' RTL files. Seven of the
+  24 differ once the ID is set back, all of them modules of the channel's
+  subtree, and a module that a differing file defines is named only in
+  differing files, but for ``sch_channel``, which only the unchanged top
+  names. Every module outside the channels is therefore the same text in both
+  releases.
+* The top instantiates channels 0 to 3 and nothing else of the changed files,
+  with the queue depth of 12 that the channels were proved with, and feeds
+  each channel's ``scan_en`` from its own port.
+
+A channel that gives the same outputs in every step as its 1.2 twin, for
+every input sequence, from twin registers, can stand in for it at the top: by
+induction over the steps, every other unit, being the same text, sees the same
+inputs and so holds the same state. The assumptions are those of the whole-top
+run, taken at each channel.
+
+.. code-block:: text
+
+   make rel20-same SAME_CPUS="10 11 13 14"           (the files of commit cd62ca6)
+   same_scope.py: 7 of 24 files differ (sch_bank_table.sv, sch_channel.sv, sch_pchan.sv, sch_pim_seq.sv,
+     sch_queue.sv, sch_sram_128x64.sv, sch_sram_32x46.sv); outside them only sch_channel is named, from files
+     that are the same
+   the top instantiates channels 0 to 3 with a queue depth of 12
+   channel0   PASS       miter    4 s, proof   208 s  150 registers shared, 8 of them paired word by word
+   channel1   PASS       miter    4 s, proof   204 s  (the same)
+   channel2   PASS       miter    3 s, proof   212 s  (the same)
+   channel3   PASS       miter    4 s, proof   217 s  (the same)
+   222 s in all
+
+``same_scope.py`` fails on the released 2.0 copy, whose ID still differs
+(``sch_csr of sch_csr.sv is named in ontinyent_sch.sv, which is the same in
+both``), and with ``sch_pchan`` given as the root (``sch_channel of
+sch_channel.sv is named in ontinyent_sch.sv``).
+
+The bad runs on the released patch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make rel20-same-bad`` ran again with the new miter (the files of commit
+cd62ca6) on CPUs 5 to 8, in 433 s,
+and each run failed on the miter's assertions. The ``scan`` run moved to
+channel 0: at the top with the packed fields it had found no trace after 40
+minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 12 42
+
+   * - Run
+     - Scope
+     - Verdict
+     - Time and what failed
+   * - ``entry``
+     - whole top
+     - FAIL
+     - 92 s, ``registers_same`` at step 1, on
+       ``u_channel3.g_pchan[1].u_pchan.u_queue.row_q``
+   * - ``bank``
+     - ``sch_pchan``
+     - FAIL
+     - 27 s, ``registers_same`` at step 1, on ``u_banks.open_row_q``
+   * - ``port``
+     - ``sch_sram_32x46``
+     - FAIL
+     - 3 s, ``registers_same`` at step 1, on ``u_macro.rdata_out``
+   * - ``descriptor``
+     - ``sch_sram_128x64``
+     - FAIL
+     - 354 s, ``registers_same`` at step 1, on ``u_macro.rdata_out``
+   * - ``scan``
+     - ``sch_channel`` (channel 0), ``scan_en`` free
+     - FAIL
+     - 429 s, ``registers_same`` at step 1, on
+       ``g_pchan[1].u_pchan.u_queue.bank_q``
+   * - ``words``
+     - ``sch_pchan``, the packed fields paired bit by bit
+     - FAIL
+     - 16 s, ``outputs_same`` at step 0, on ``row_cmd``
+
+The window-rule proofs met a slowdown on the packed form too, which has no
+miter and no word pairing (``runs/window_rules_proof.rst``).
