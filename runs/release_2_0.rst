@@ -79,3 +79,9 @@ releases were not built again in this checkout. The ``pim`` run's power was
 not measured on this layout. The ten seeded DRC draws that the release's plan
 asks for on the 2.0 layout were not run; only the sign-off's default draw
 judged its DRC.
+
+Both were run after the release, on the same layout in the main build (DEF
+sha256 343b1cfd8791, GDS 022f445c3318): the ``pim`` run's power, 27.39 mW
+(``runs/power_2_0.rst``, section Release 2.0 against release 1.2), and the ten
+seeded DRC draws, all clean, which with the default draw checked 220 of the
+260 windows (``runs/drc_draws.rst``, section Release 2.0).
