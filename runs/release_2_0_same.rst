@@ -231,10 +231,18 @@ the new miter, the ``prove`` run's base case passed in 35 minutes (20:57 to
 hour. The same induction step, run alone from that run's model on CPU 9 with
 the same solver and depth (``yosys-smtbmc -s z3 -i -t 2``), ended
 ``Temporal induction successful`` and ``PASSED`` after 4,926 s. With yices it
-had not ended after an hour and was stopped. So the whole top is proved, by a
-base case and an induction step of one model, but in two runs, one of them by
-hand. ``make rel20-same-top`` runs the whole proof in one run, now with a
-time limit of four hours. ABC's ``&fraig -x`` on a gate-level copy of the
+had not ended after an hour and was stopped. ``make rel20-same-top`` runs the
+whole proof in one run, now with a time limit of four hours. Its run in the
+main build, started at 22:06 on CPU 3 with the miter and solver settings of
+commit cd62ca6 (then under the target name ``rel20-same``), ended PASS,
+``successful proof by k-induction``, after 8,275 s, with the base case and
+the induction step sharing the one CPU:
+
+.. code-block:: text
+
+   prove      PASS       miter   17 s, proof  8275 s  same_miter.py: 689 registers shared, 32 of them paired
+              word by word (bank_q 8, open_row_q 8, row_q 8, tag_q 8), 14 outputs, 13 inputs, 248 gate latches alone
+ ABC's ``&fraig -x`` on a gate-level copy of the
 miter merged those readers, but the solver's base case was slower on the
 gate-level model and the try was stopped after 17 minutes.
 
