@@ -363,7 +363,7 @@ under Ordering in the specification.
        and the text covers ``ACTAB`` and the row-hit bypass.
      - own four-state reset runs on the 2.0 RTL and netlist; testbench runs
        ``resets`` on the RTL and both netlists; ``make rel20-same`` (passes on
-       the released patch channel by channel)
+       the released patch, by channel and at the top)
    * - P-2
      - The register-file gates are joined to the tree by hand after it is
        built, so their load, slew and the hold at the register-file inputs
@@ -411,7 +411,7 @@ under Ordering in the specification.
      - A proof of the 2.0 RTL against the 1.2 RTL, besides the locked 1.2
        testbench on the 2.0 RTL and netlists and the window-rule proofs on
        the 2.0 RTL.
-     - ``make rel20-same`` (passes on the released patch channel by channel,
+     - ``make rel20-same`` (passes on the released patch, by channel and at the top,
        and fails on wrong copies of the patch with ``make rel20-same-bad``);
        sign-off checks ``bench`` and ``gatesim``;
        ``make rel20-formal``
