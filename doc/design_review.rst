@@ -362,8 +362,9 @@ under Ordering in the specification.
        of gated clocks gives each enable against release 1.2's load select,
        and the text covers ``ACTAB`` and the row-hit bypass.
      - own four-state reset runs on the 2.0 RTL and netlist; testbench runs
-       ``resets`` on the RTL and both netlists; ``make rel20-same`` (passes on
-       the released patch, by channel and at the top)
+       ``resets`` on the RTL and both netlists; ``make rel20-same`` and
+       ``make rel20-same-top`` (pass on the released patch, by channel and at
+       the top)
    * - P-2
      - The register-file gates are joined to the tree by hand after it is
        built, so their load, slew and the hold at the register-file inputs
@@ -411,8 +412,9 @@ under Ordering in the specification.
      - A proof of the 2.0 RTL against the 1.2 RTL, besides the locked 1.2
        testbench on the 2.0 RTL and netlists and the window-rule proofs on
        the 2.0 RTL.
-     - ``make rel20-same`` (passes on the released patch, by channel and at the top,
-       and fails on wrong copies of the patch with ``make rel20-same-bad``);
+     - ``make rel20-same`` and ``make rel20-same-top`` (pass on the released
+       patch, by channel and at the top, and fail on wrong copies of the patch
+       with ``make rel20-same-bad``);
        sign-off checks ``bench`` and ``gatesim``;
        ``make rel20-formal``
    * - P-7

@@ -15,6 +15,7 @@
 SAME_DIR := $(BUILD)/rel20_same
 SAME_CPUS ?= 4 5 6 7
 SAME_CHANNELS := channel0 channel1 channel2 channel3
+SAME_DEPTH := 12
 SAME_GOOD := prove $(SAME_CHANNELS)
 SAME_BAD := entry bank port descriptor scan words
 
@@ -52,7 +53,7 @@ SAME_CLOCKS = $(or $(SAME_CLOCKS_$*),core_clk$(comma)cfg_clk)
 SAME_TIE_OLD = $(if $(filter scan,$*),,$(or $(SAME_TIE_OLD_$*),scan_en))
 SAME_TIE_NEW = $(if $(filter scan,$*),,$(or $(SAME_TIE_NEW_$*),scan_en))
 SAME_TOP_bank := sch_pchan
-SAME_PARAMS_bank := -G PC_INDEX=0 -G QUEUE_DEPTH=12
+SAME_PARAMS_bank := -G PC_INDEX=0 -G QUEUE_DEPTH=$(SAME_DEPTH)
 SAME_CLOCKS_bank := clk
 SAME_TOP_port := sch_sram_32x46
 SAME_CLOCKS_port := clk
@@ -63,11 +64,11 @@ SAME_CLOCKS_descriptor := clk
 SAME_TIE_OLD_descriptor := none
 SAME_TIE_NEW_descriptor := test_enable
 $(foreach n,0 1 2 3,$(eval SAME_TOP_channel$(n) := sch_channel))
-$(foreach n,0 1 2 3,$(eval SAME_PARAMS_channel$(n) := -G CHANNEL_INDEX=$(n) -G QUEUE_DEPTH=12))
+$(foreach n,0 1 2 3,$(eval SAME_PARAMS_channel$(n) := -G CHANNEL_INDEX=$(n) -G QUEUE_DEPTH=$(SAME_DEPTH)))
 $(foreach n,0 1 2 3,$(eval SAME_CLOCKS_channel$(n) := clk))
-SAME_TOP_scan := sch_channel
-SAME_PARAMS_scan := -G CHANNEL_INDEX=0 -G QUEUE_DEPTH=12
-SAME_CLOCKS_scan := clk
+SAME_TOP_scan := $(SAME_TOP_channel0)
+SAME_PARAMS_scan := $(SAME_PARAMS_channel0)
+SAME_CLOCKS_scan := $(SAME_CLOCKS_channel0)
 SAME_TOP_words := $(SAME_TOP_bank)
 SAME_PARAMS_words := $(SAME_PARAMS_bank)
 SAME_CLOCKS_words := $(SAME_CLOCKS_bank)
@@ -134,15 +135,20 @@ define same_verdicts
 endef
 
 # The channels' proofs carry over to the top when nothing outside the channels differs, the top instantiates
-# channels 0 to 3 alone, and its queue depth is the 12 that they were proved with.
-rel20-same:
-	@$(MAKE) --no-print-directory -j$(words $(SAME_CHANNELS)) $(addprefix same-run-,$(SAME_CHANNELS))
-	@python3 formal/same_scope.py $(ECO12_SRC)/rtl $(SAME_DIR)/channel0/src/rtl sch_channel
-	@top=$(SAME_DIR)/channel0/src/rtl/ontinyent_sch.sv; \
+# channels 0 to 3 alone, and its queue depth is the one that they were proved with. same-top-check reads the
+# release 2.0 top, which the scope check then shows to be that of release 1.2.
+.PHONY: same-top-check
+same-top-check: $(REL20_SRC)/applied
+	@top=$(REL20_SRC)/rtl/ontinyent_sch.sv; \
 	indices=$$(grep -o '\.CHANNEL_INDEX *( *[0-9]* *)' $$top | tr -dc '0-9\n' | sort | tr '\n' ' '); \
 	[ "$$indices" = "0 1 2 3 " ] || { echo "the top instantiates channels $$indices, not 0 to 3"; exit 1; }; \
-	grep -qE '^ *parameter int QUEUE_DEPTH *= *12$$' $$top || { echo "the top's queue depth is not 12"; exit 1; }; \
-	echo "the top instantiates channels 0 to 3 with a queue depth of 12"
+	grep -qE '^ *parameter int QUEUE_DEPTH *= *$(SAME_DEPTH)$$' $$top \
+	    || { echo "the top's queue depth is not $(SAME_DEPTH)"; exit 1; }; \
+	echo "the top instantiates channels 0 to 3 with a queue depth of $(SAME_DEPTH)"
+
+rel20-same: same-top-check
+	@$(MAKE) --no-print-directory -j$(words $(SAME_CHANNELS)) $(addprefix same-run-,$(SAME_CHANNELS))
+	@python3 formal/same_scope.py $(ECO12_SRC)/rtl $(SAME_DIR)/channel0/src/rtl sch_channel
 	$(call same_verdicts,$(SAME_CHANNELS),PASS)
 
 rel20-same-top:

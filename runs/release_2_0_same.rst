@@ -260,9 +260,12 @@ the proof carries over to the top:
   differing files, but for ``sch_channel``, which only the unchanged top
   names. Every module outside the channels is therefore the same text in both
   releases.
-* The top instantiates channels 0 to 3 and nothing else of the changed files,
-  with the queue depth of 12 that the channels were proved with, and feeds
-  each channel's ``scan_en`` from its own port.
+* ``same-top-check``, run first, reads the top and finds channels 0 to 3
+  instantiated with the queue depth that the channels were proved with
+  (``SAME_DEPTH``, 12). It fails with ``SAME_DEPTH=16`` (``the top's queue
+  depth is not 16``) and on a copy of the top with channel 3 made channel 2
+  (``the top instantiates channels 0 1 2 2 , not 0 to 3``). The top feeds
+  each channel's ``scan_en`` from its own port, which was read, not checked.
 
 A channel that gives the same outputs in every step as its 1.2 twin, for
 every input sequence, from twin registers, can stand in for it at the top: by
@@ -282,6 +285,10 @@ run, taken at each channel.
    channel2   PASS       miter    3 s, proof   212 s  (the same)
    channel3   PASS       miter    4 s, proof   217 s  (the same)
    222 s in all
+
+After the top check moved into ``same-top-check`` and the queue depth into
+``SAME_DEPTH``, ``make rel20-same`` ran again on CPUs 4 to 7 and passed the same
+way, the four channels in 227 to 246 s and 251 s in all.
 
 ``same_scope.py`` fails on the released 2.0 copy, whose ID still differs
 (``sch_csr of sch_csr.sv is named in ontinyent_sch.sv, which is the same in
