@@ -1,7 +1,8 @@
 # Hand-off views of the final layout
 #
-# make views                           every view of release 2.0 (build/release_2_0/flow/final.*) in build/views,
+# make views                           every view of release 2.1 (build/release_2_1/flow/final.*) in build/views,
 #                                      and doc/pin_table.rst
+# make views RELEASE=2.0               every view of release 2.0 (build/release_2_0/flow/final.*) in build/views_2_0
 # make views RELEASE=1.2               every view of release 1.2 (build/eco_1_2/flow/final.*) in build/views_1_2
 # make views RELEASE=1.1               every view of release 1.1 (build/eco/flow/final.*) in build/views_1_1
 # make views RELEASE=1.0               every view of release 1.0 (build/flow/final.*) in build/views_1_0
@@ -9,7 +10,7 @@
 # make views-ports                     the timing models' port figures against a sign-off run of the same layout
 #                                      (VIEWS_PORTS_RUN=build/signoff/NAME), in VIEWS_DIR/ports
 
-RELEASE ?= 2.0
+RELEASE ?= 2.1
 ifeq ($(RELEASE),1.0)
 VIEWS_DIR ?= $(BUILD)/views_1_0
 VIEWS_LAYOUT_DIR ?= $(BUILD)/flow
@@ -26,11 +27,16 @@ VIEWS_LAYOUT_DIR ?= $(BUILD)/eco_1_2/flow
 PIN_TABLE_DOC ?= $(VIEWS_DIR)/pin_table.rst
 VIEWS_PORTS_RUN ?= $(BUILD)/signoff/eco12_full
 else ifeq ($(RELEASE),2.0)
-VIEWS_DIR ?= $(BUILD)/views
+VIEWS_DIR ?= $(BUILD)/views_2_0
 VIEWS_LAYOUT_DIR ?= $(BUILD)/release_2_0/flow
+PIN_TABLE_DOC ?= $(VIEWS_DIR)/pin_table.rst
 VIEWS_PORTS_RUN ?= $(BUILD)/signoff/rel20_full
+else ifeq ($(RELEASE),2.1)
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_LAYOUT_DIR ?= $(BUILD)/release_2_1/flow
+VIEWS_PORTS_RUN ?= $(BUILD)/signoff/rel21_full
 else
-$(error RELEASE is 1.0, 1.1, 1.2 or 2.0)
+$(error RELEASE is 1.0, 1.1, 1.2, 2.0 or 2.1)
 endif
 VIEWS_CPUS ?= 12-14
 VIEWS_THREADS ?= 3
