@@ -18,7 +18,8 @@ set_clock_uncertainty -setup 150 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
 # Test controls
-# Every scan flop takes its scan input and the reset synchronizers are bypassed while shifting.
+# Every scan flop takes its scan input. scan_mode also lets a low reset pin reach its domain's reset past the
+# synchronizer.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -89,8 +90,8 @@ set_output_delay {*}$core_reference -max 500 $lane_outputs
 set_output_delay {*}$core_reference -min 0 $lane_outputs
 
 # Resets
-# The reset synchronizers are bypassed while the chains shift, and the tester holds both resets inactive.
-# They stay asynchronous inputs with a bound and no hold check.
+# The tester holds both resets high while the chains shift, so the synchronizers give no reset. In scan_mode a
+# low pin would reach the resets past them, so both stay asynchronous inputs with a bound and no hold check.
 set reset_ports [get_ports {core_rst_n cfg_rst_n}]
 set_max_delay 1100 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

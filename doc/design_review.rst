@@ -9,10 +9,10 @@ through it and recomputing its budgets. A second review followed the first fixes
 sign-off runs, and a comparison of GDS builds. The plan of release 2.0, the
 specification's section Release 2.0 power, changes the clock structure. It was
 reviewed against the requirements by a reviewer who saw only the requirements
-and the specification (rows P-1 to P-11). Every fix below is part of the
-specification. Testbench run
-names are those of the testbench, and the Murphi models are the two described
-under Ordering in the specification.
+and the specification (rows P-1 to P-11). Release 2.1 mends two defects of
+release 2.0 (rows K-1 and K-2). Every fix below is part of the specification.
+Testbench run names are those of the testbench, and the Murphi models are the
+two described under Ordering in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -460,3 +460,24 @@ under Ordering in the specification.
      - minor
      - The text was corrected.
      - review of the specification
+   * - K-1
+     - With ``HIT_CAP`` 1, two hits and then a miss queued to one bank, the
+       first hit capped the bank and stopped the second, although it was
+       older than the miss. The bank was precharged under it and its row
+       activated again before the miss (release 2.0).
+     - minor
+     - Only hits younger than a waiting miss to their bank are held once the
+       bank is capped. Older hits still issue and keep the bank open, and the
+       cap and count clear when the bank closes.
+     - the 2.1 testbench's HIT_CAP order check
+   * - K-2
+     - Every output port took its reset value at the fourth edge at which the
+       reset pin was seen low, an edge after the internal reset. A transfer
+       could be taken at that edge, a command, its report and a
+       forwarded-clock edge could leave at the third, and ``csr_ack`` could
+       pulse after the register port's reset was asserted (release 2.0).
+     - minor
+     - Each reset synchronizer also gives a port reset from its second flop,
+       asserted an edge before the internal reset and released with it, which
+       the registers behind the output ports take.
+     - the 2.1 testbench's port reset check

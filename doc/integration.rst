@@ -15,9 +15,11 @@ from the layout of release 1.0, which the sixth whole sign-off judged and the
 release run rebuilt unchanged ("Release 1.0"). Release 1.1 changes that layout
 by a functional ECO, and release 1.2 changes the layout of 1.1 by another.
 Release 2.0 is the function of release 1.2 laid out afresh with clock gates that
-cut its power. The next sections give what moved. Pin positions,
-supply straps and scan chains are generated with the views from the same final
-database and are given in "Ontinyent-SCH pin table".
+cut its power. Release 2.1 mends two defects of release 2.0 in its function
+(section Known defects), and its ``ID`` reads 0x5343_0005. The next sections
+give what moved. Pin positions, supply straps and scan chains are generated with
+the views from the same final database and are given in "Ontinyent-SCH pin
+table".
 
 Release 1.1
 -----------
@@ -498,7 +500,9 @@ Clocks
 The chip's clock jitter at the pins must fit inside the uncertainty that the
 block was signed off with. In scan shift both input clocks run at 100 MHz. Both
 clocks must run while ``core_rst_n`` is low, because the core reset is
-synchronized on both, and cfg_clk must run while ``cfg_rst_n`` is low.
+synchronized on both, and cfg_clk must run while ``cfg_rst_n`` is low. cfg_clk may
+stop while no transfer is under way and neither reset is low. The core runs on,
+and transfers resume when the clock starts again.
 
 The core_clk insertion delay is at most 350 ps by specification. The own checks
 measure it from the pin to every register and SRAM clock pin without derates,
@@ -639,8 +643,8 @@ Port budgets
      - within 45 ps of the clock edge at the pin
    * - west
      - ``scan_*``
-     - the chain's clock, in ``shift`` only
-     - 4 ns each
+     - the chain's clock, in both modes
+     - 40% of the period each (4 ns in ``shift``)
 
 Delays count from the mean clock arrival at the block's registers. Every input
 is budgeted for a BUFx2 driver and every output for a 10 fF load. The
@@ -710,15 +714,19 @@ broken.
   count must include descriptors still on their way.
 * Every descriptor's row lies inside the PIM row region, because the block orders
   PIM work only against requests inside it.
-* ``PIM_CTRL.ENABLE`` is set while any complete set is queued. Otherwise the set
-  never runs, and in-region requests accepted after it wait forever.
+* ``PIM_CTRL.ENABLE`` is not cleared while a complete set is queued. The set then
+  waits until the bit is set again, and so does every in-region request accepted
+  after it. A window requested before the clear still runs.
 * Writes to ``PIM_REGION_LO`` and ``PIM_REGION_HI`` are acknowledged only once
   the intake, the queues and the descriptor queues are empty. Software must stop
   new requests and let queued sets run first, and the register port is busy
   until then.
-* Timing registers are programmed before traffic starts. Their reset values are
-  slow but legal. The longest PIM window must stay under eight refresh intervals
-  (see PIM window in "Ontinyent-SCH specification").
+* Timing registers are programmed before traffic starts. Their reset values keep
+  the device's timing rules, but refresh cannot keep up with them under traffic
+  that keeps banks open. ``T_REFI`` must exceed
+  ``max(T_RAS, T_WR, T_RTP) + T_RP + 3``, and the longest PIM window must stay
+  under seven refresh intervals (see PIM window in "Ontinyent-SCH
+  specification").
 * ``noc_req_valid`` does not depend on ``noc_req_ready``.
 * ``scan_en`` and ``scan_mode`` are held at 0 in functional use.
 
@@ -747,3 +755,27 @@ since each ``PRE`` then waits that long before the next ``ACT``.
 
 Release 1.2 fixes the defect, and needs no such rule. Software can tell the
 releases apart by ``ID``.
+
+Release 2.0 departs from the interface in two further places, which release 2.1
+mends.
+
+* The row-hit cap. Once ``HIT_CAP`` hits to a bank have been counted while a
+  miss to it waits, release 2.0 holds every hit to that bank, those older than
+  the miss included, and precharges the bank under them. The older hits then
+  need their row activated again, and the bank takes an extra ``PRE`` and
+  ``ACT`` for them. With ``HIT_CAP`` 1 and two hits queued ahead of a miss to the
+  same bank, the second hit issues only after its row has been closed and opened
+  again, and the miss after that. Where the number of older hits is not a
+  multiple of ``HIT_CAP``, younger hits can also issue ahead of the miss. Data
+  and ordering are kept, so only latency suffers, and no setting of ``HIT_CAP``
+  avoids it.
+* The outputs at a reset. Release 2.0 gives every output port its reset value
+  at the fourth rising edge at which the reset pin is seen low, an edge after
+  the internal reset is asserted. In the cycle after the third edge
+  ``noc_req_ready`` can still be high, so a transfer can be taken at the fourth
+  edge and is dropped with the others, a command can be at the lane pins with
+  its column report and a forwarded-clock edge, and after the third edge at
+  which ``cfg_rst_n`` is seen low ``csr_ack`` can still pulse for a transfer
+  that completed. That command keeps the device's timing rules, and the ``PREA``
+  after the reset closes its bank. Every request not yet completed is dropped by
+  the reset in either release, so no software rule is needed.

@@ -139,9 +139,10 @@ Request port
 
 A transfer takes place at a rising edge of core_clk at which ``noc_req_valid``
 and ``noc_req_ready`` are both high. The requester may not depend on ready to
-raise valid. Ready is low while the core is in reset and until the block has
-closed every bank after reset (see Resets). Afterwards it is low only while
-some queue or descriptor queue could not take three more requests.
+raise valid. Ready is low from the edge at which a core reset is asserted until
+the block has closed every bank after the reset (see Resets). Afterwards it is
+low only while some queue or descriptor queue could not take three more
+requests.
 
 ``noc_req_data[63:62]`` gives the kind.
 
@@ -242,7 +243,8 @@ Lanes
 Each lane register holds one command-clock cycle. Bits 35:0 carry pseudo-channel
 ``2N`` and bits 71:36 pseudo-channel ``2N+1``. In each 36-bit slot, bits 19:0 are
 the row command and bits 35:20 the column command. An all-zero field is a NOP.
-All lane bits are zero while the core is in reset.
+Every lane bit is zero from the edge at which a core reset is asserted until
+the reset ends (see Resets).
 
 Row command (slot bits 19:0):
 
@@ -280,9 +282,11 @@ Column command (slot bits 35:20, written here as bits 15:0 of the field):
    * - 2:0
      - zero
 
-Each forwarded clock ``fwd_clkN`` runs whenever the core is out of reset and is
-low while it is in reset. The lane bits change on its rising edge, and the PHY
-captures them on its falling edge.
+Each forwarded clock ``fwd_clkN`` runs whenever the core is out of reset. Around
+a core reset it gives its last rising edge one edge before the lane bits are
+cleared and its next after the reset ends, and it is low in between (see
+Resets). The lane bits change on its rising edge, except at the edge that
+clears them, and the PHY captures them on its falling edge.
 
 Column reports
 --------------
@@ -291,7 +295,8 @@ Each ``RD`` and ``WR`` column command is reported on the east edge in the same
 cycle in which it is at the lane pins: ``dp_col_valid[p]`` is high and
 ``dp_col_tag[16p+15:16p]`` holds the transaction ID in bits 15:3 and ``p`` in bits
 2:0. A request of length ``n`` gives ``n`` reports. ``MAC`` and ``PWR`` give none. The
-tag is zero when valid is low.
+tag is zero when valid is low, and both are zero from the edge at which a core
+reset is asserted until the reset ends (see Resets).
 
 ``dp_col_stall`` is registered at the pins. When ``dp_col_stall[p]`` is high at
 rising edge ``E``, no ``RD`` or ``WR`` of pseudo-channel ``p`` is at the pins at edge
@@ -382,7 +387,9 @@ must be precharged before ``REF``. A row must be open before a column command.
 The timing registers from ``T_RCD`` to ``T_RFC`` are 8 bits wide and reset to 255,
 the slowest legal value. ``T_REFI``, ``HIT_CAP`` and ``TURN_AGE`` have the widths,
 floors and reset values given under Registers. A value below its floor is stored
-as the floor and reads back so.
+as the floor and reads back so. Bits above a register's field are ignored on a
+write, and the floor applies to the field's value (a write of 0x100 to ``T_RP``
+stores 2).
 
 Refresh
 -------
@@ -391,12 +398,14 @@ Each pseudo-channel owes one ``REF`` every ``T_REFI`` cycles, to banks 0 to 15 i
 turn, so each bank is refreshed once in ``16 x T_REFI`` cycles. The reset value of
 219 cycles is 3.9 us divided among 16 banks at 900 MHz. The intervals are counted
 from the end of a core reset, the third rising edge at which ``core_rst_n`` is seen
-high (see Resets), and refresh ``n`` becomes owed at edge ``E``, ``n x T_REFI``
-edges after it while ``T_REFI`` is unchanged. A write to ``T_REFI`` sets the length
-of every interval that begins after the edge at which the core performs it (see
-Registers), so the interval under way keeps its old length. At most eight
-refreshes are owed at once, and one that becomes owed while eight are owed is
-lost.
+high (see Resets), and refresh ``n`` (n = 1, 2, ...) becomes owed at edge ``E``,
+``n x T_REFI`` edges after it while ``T_REFI`` is unchanged. A write to ``T_REFI``
+sets the length of every interval that begins after the edge at which the core
+performs it (see Registers), so the interval under way keeps its old length. At most
+eight refreshes are owed at once, and one that becomes owed while eight are owed is
+lost. A refresh counts among the eight owed until its ``REF`` is granted, the cycle
+before the ``REF`` is at the pins. A lost refresh takes no bank, so the next ``REF``
+goes to the bank after the last one refreshed.
 
 Refreshes run one at a time, in order. A refresh starts at edge ``S``, the later of
 ``E + 1`` and the edge at which the ``REF`` of the refresh before it is at the pins.
@@ -424,6 +433,13 @@ later, or its ``PRE`` three cycles later. A ``REF`` never follows an ``ACT`` in 
 next cycle, even to another bank, because the row timers see each grant a cycle
 late.
 
+Software must program ``T_REFI`` above ``max(T_RAS, T_WR, T_RTP) + T_RP + 3``, the
+longest that a refresh of an open bank can take from ``S`` to its ``REF``. The
+specification, section PIM window, derives it. Otherwise traffic that keeps banks
+open can keep a refresh owed in every cycle, so that no window is requested, and
+below it refreshes are lost. The reset values do not meet this bound (219 against
+513).
+
 After a core reset and after a PIM window, ``S`` comes no sooner than ``T_RP`` after
 the ``PREA`` that closed every bank (the one 256 cycles after the reset, or the
 window's final one). While a window is requested or open, no new refresh starts, and
@@ -436,34 +452,39 @@ section PIM window, derives that length.
 PIM windows
 -----------
 
-When set ``k`` is complete and at the head of the four descriptor queues, its waits are met
-(see Ordering), no pseudo-channel owes a refresh and ``PIM_CTRL.ENABLE`` is set,
-a window is requested in either of two cases: every queue of normal requests and
-the intake are empty (an idle window), or the set has been at the head with its
+When set ``k`` is complete and at the head of the four descriptor queues, its waits
+are met (see Ordering), no pseudo-channel owes a refresh and ``PIM_CTRL.ENABLE`` is
+set, a window is requested in either of two cases: every queue of normal requests
+and the intake are empty (an idle window), or the set has been at the head with its
 waits met for ``PIM_FORCE`` cycles and the last window ended at least ``PIM_GAP``
-cycles ago (a forced window). From the request on, no pseudo-channel issues a
-new ``ACT`` or starts a refresh. Refreshes in progress finish, and then each
-pseudo-channel closes its open banks with ``PREA`` or ``PRE``, regardless of row
-hits waiting in its queue. That ``PREA`` waits until ``T_RFC`` has passed since
-every ``REF`` of the pseudo-channel. ``ACTAB`` of each descriptor's row then
-follows on both pseudo-channels of all four lanes in the same cycle, once every
-bank's activate rules allow it: ``T_RP`` since the drain's ``PRE`` or ``PREA``,
-``T_RFC`` since a ``REF``, ``T_RRD`` and ``T_FAW``. Each lane then issues its
-descriptor's ``MAC`` or ``PWR`` commands to consecutive columns from the start
-column, modulo 64. The first comes ``T_RCD`` after ``ACTAB``, unless a column
-rule of the normal columns before it holds it longer on some pseudo-channel:
-``T_CCD_L``, and ``T_CCD_S`` where that is longer, since the last normal column,
-``T_WTR`` before a ``MAC`` after a ``WR``, and ``T_RTW`` before a ``PWR`` after a
-``RD``. It then comes one cycle after the last of those rules allows it. The
-others follow one every ``T_CCD_L`` cycles, or ``T_CCD_S`` where that is
-longer. Lanes with fewer commands than the longest descriptor of the set leave
-NOPs. Every lane issues ``PREA`` in the same cycle, once ``T_RAS`` has passed
-since ``ACTAB`` and, since the last column command, both ``T_RTP`` (the longer
-of ``T_WR`` and ``T_RTP`` if any lane issued ``PWR``) and the window's column
-spacing. The window ends, and normal traffic resumes, ``T_RP`` cycles after
-that ``PREA``. A pseudo-channel with a normal request waiting that no later set
-holds back then issues its first ``ACT`` or ``REF`` one cycle after ``T_RP``,
-``T_RRD`` and ``T_FAW`` allow it.
+cycles ago, which is met when no window has ended since the core reset (a forced
+window). From the request on, no pseudo-channel issues a new ``ACT`` or starts a
+refresh. Refreshes in progress finish, and then each pseudo-channel closes its open
+banks with ``PREA`` or ``PRE``, regardless of row hits waiting in its queue. That
+``PREA`` waits until ``T_RFC`` has passed since every ``REF`` of the pseudo-channel.
+``ACTAB`` of each descriptor's row then follows on both pseudo-channels of all four
+lanes in the same cycle, two cycles after every bank's activate rules allow it:
+``T_RP`` since the drain's ``PRE`` or ``PREA``, ``T_RFC`` since a ``REF``, ``T_RRD``
+and ``T_FAW``. Each lane then issues its descriptor's ``MAC`` or ``PWR`` commands to
+consecutive columns from the start column, modulo 64. The first comes ``T_RCD``
+after ``ACTAB``, unless a column rule of the normal columns before it ends at that
+cycle or later on some pseudo-channel: ``T_CCD_L``, and ``T_CCD_S`` where that is
+longer, since the last normal column, ``T_WTR`` before a ``MAC`` after a ``WR``, and
+``T_RTW`` before a ``PWR`` after a ``RD``. It then comes one cycle after the last of
+those rules allows it. The first column also keeps ``T_WTR`` before a ``MAC`` and
+``T_RTW`` before a ``PWR`` after the columns of the window before it, and comes no
+sooner than two cycles after those allow it. The others follow one every ``T_CCD_L``
+cycles, or ``T_CCD_S`` where that is longer. Lanes with fewer commands than the
+longest descriptor of the set leave NOPs. Every lane issues ``PREA`` in the same
+cycle, once ``T_RAS`` has passed since ``ACTAB`` and, since the last column command,
+both ``T_RTP`` (the longer of ``T_WR`` and ``T_RTP`` if any lane issued ``PWR``) and
+the window's column spacing. The window ends, and normal traffic resumes, ``T_RP``
+cycles after that ``PREA``. A pseudo-channel with a normal request waiting that no
+later set holds back then issues its first ``ACT`` one cycle after the window ends,
+or in the first cycle that ``T_RRD`` and ``T_FAW`` since ``ACTAB`` allow where they
+end later, and for a request that waited for this set no sooner than four cycles
+after the closing ``PREA``. A refresh owed at the end follows section Refresh, with
+``S`` at the window's end.
 
 Releases 1.0 and 1.1 differ at both ends of the window. Their drain does not
 wait for ``T_RFC``, their ``ACTAB`` follows ``T_RP`` after the drain, their
@@ -486,19 +507,24 @@ ignored. An unmapped address reads zero and ignores writes. A read-only register
 ignores writes.
 
 The port takes a transfer at the first rising edge of cfg_clk at which ``csr_req``
-is high and the port is ready, and ``csr_ack`` rises at the third rising edge after
-that one, so the requester sees it high at the fourth. In between, the request
-crosses to the core, which performs the access at its fourth core_clk edge after
-the take (two edges to synchronize the request, one to decode it and one to
-perform it), and the acknowledge crosses back through two cfg_clk flip-flops. At
-the clock frequencies of section Ports the four core_clk cycles (4.4 ns) always end
-before the next cfg_clk edge, so every transfer has this latency, except a write
-to a deferred register, which waits for empty queues as given below. After a
-transfer the port is ready again from the third rising edge after the one at which
-``csr_ack`` was high, so a requester that presents its next transfer at that edge
-has one transfer acknowledged every seven cfg_clk cycles. Section Resets gives the
-first edge at which the port is ready after a reset, and the latency of a transfer
-that meets a core reset.
+is high and the port is ready. The request then crosses to the core, which
+performs the access at its fourth or fifth core_clk edge after the take. Two edges
+synchronize the request, one decodes it and one performs it, and the count starts
+an edge later where the first core_clk edge falls while the request level is
+still on its way (about one transfer in five for 0.2 ns of crossing delay). The
+acknowledge crosses back through two cfg_clk flip-flops, and ``csr_ack`` rises at
+the third or fourth rising edge after the take, so the requester sees it high at
+the fourth or fifth. It rises at the third only where both crossing paths and the
+setup time fit in 0.56 ns (a cfg_clk cycle less four core_clk cycles), which the
+1.1 ns crossing bounds do not ensure. A write to a deferred register waits longer,
+for empty queues as given below. After a transfer the port is ready again from
+the third rising edge after the one at which ``csr_ack`` was high, so a requester
+that presents its next transfer at that edge has one transfer acknowledged every
+seven or eight cfg_clk cycles. The acknowledge falls three core_clk edges after
+the request, so that edge holds for crossing paths of up to 1.67 ns together. A
+simulation without delays always gives the earlier edge of each pair, and the
+testbench checks for it. Section Resets gives the first edge at which the port is
+ready after a reset, and the latency of a transfer that meets a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -511,9 +537,9 @@ that meets a core reset.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5343_0004
+     - 0x5343_0005
      - 31:0 block and release (0x5343_0001 in release 1.0, 0x5343_0002 in
-       release 1.1, 0x5343_0003 in release 1.2)
+       release 1.1, 0x5343_0003 in release 1.2, 0x5343_0004 in release 2.0)
    * - 0x004
      - ``STATUS``
      - RO
@@ -608,12 +634,14 @@ that meets a core reset.
      - ``HIT_CAP``
      - RW
      - 4
-     - 3:0 row hits allowed to a bank while an older miss to it waits, floor 1
+     - 3:0 row hits to a bank counted while a miss to it waits, before younger
+       hits are held (see Latency), floor 1
    * - 0x138
      - ``TURN_AGE``
      - RW
      - 32
-     - 7:0 cycles after which a waiting column command stops younger ones of the other direction, floor 2
+     - 7:0 cycles that a direction's column commands wait before that direction
+       locks out the other (see Latency), floor 2
    * - 0x200
      - ``PIM_CTRL``
      - RW
@@ -701,9 +729,10 @@ leaves all others free:
 Outside the region, normal requests pass PIM work freely. A descriptor's row must
 lie inside the region. If it does not, the order between the set and normal
 requests to that row is free, and reads of the columns that its ``PWR`` writes
-return either value. While ``PIM_CTRL.ENABLE`` is clear no window opens, so
-software must not clear it while a complete set is queued and region requests
-may follow it. Two reads may pass each
+return either value. While ``PIM_CTRL.ENABLE`` is clear no window is requested,
+and one requested before the clear still runs. Software must not clear it while a
+complete set is queued, because that set then waits until the bit is set again,
+and so does every in-region request accepted after it. Two reads may pass each
 other even on one address. A request completes when its last column command is at
 the lane pins, and a set when its window's final ``PREA`` is.
 
@@ -711,25 +740,33 @@ Latency
 -------
 
 A read to an idle bank reaches its lane pins as ``ACT`` at most four rising edges
-after the edge at which it was taken. Counting the transfer edge as the first,
-as the pipeline table of the specification does, that is edge 5. The latency is
-measured as the number of edges from the transfer edge to the edge at which the
-``ACT`` is at the pins, and its bound is 6. A read counts as one to an idle bank when, at the edge at which it is
-taken, its bank is closed with ``T_RP``, ``T_RFC``, ``T_RRD`` and ``T_FAW`` met for an
-``ACT`` to it, its pseudo-channel has no row command pending (no queued request
-that needs an ``ACT`` or ``PRE``), no refresh is owed or running there, and no PIM
-window is requested or open.
+after the edge at which it was taken (edge 5 of the specification's pipeline table,
+which numbers the transfer edge 1). The latency is the number of core_clk cycles
+from the transfer edge to the edge at which the ``ACT`` is at the pins, which the
+testbench prints as ``idle_activate_cycles``, and its bound is 6. A read counts as
+one to an idle bank when, at the edge at which it is taken, its bank is closed with
+``T_RP``, ``T_RFC``, ``T_RRD`` and ``T_FAW`` met for an ``ACT`` to it, its
+pseudo-channel has no row command pending (no queued request that needs an ``ACT``
+or ``PRE``), no refresh is owed or running there, and no PIM window is requested or
+open.
 
-Once ``HIT_CAP`` row hits to a bank have completed while a miss to that bank
-waits, hits older than the miss included, no hit to that bank that is younger
-than the miss issues before it, and those younger hits no longer hold the bank
-open. Hits older than the miss are never held back, so with ``HIT_CAP`` 1 and two
-older hits queued, both issue ahead of the miss and no younger one does.
+Once the last columns of ``HIT_CAP`` row hits to a bank, older hits included,
+have been granted (two cycles before they are at the pins) while a miss to that
+bank waits in its queue with no ordering wait, no younger hit to that bank issues
+before the miss, and younger hits no longer hold the bank open. Hits older than
+the miss are never held back, and they keep the bank open until they have
+issued, so with ``HIT_CAP`` 1 and two older hits queued, both issue ahead of the
+miss and no younger one does. The count and the cap clear when the bank closes
+and whenever no miss to it waits.
 
-When a column entry that is a row hit with no ordering wait has waited
-``TURN_AGE`` cycles, no column command of the other direction is granted in that
-pseudo-channel until a column command of the waiting direction issues or none
-waits. Writes are served first when both directions have waited that long.
+Each pseudo-channel counts the wait of reads and of writes apart. A direction's
+wait is the number of cycles in which it has a column candidate (a row hit with
+no ordering wait) and none of its column commands is granted, and it starts again
+from zero at such a grant or when no candidate waits. When a direction's wait
+reaches ``TURN_AGE``, it locks out the other direction, whose column commands are
+then not granted in that pseudo-channel until one of the waiting direction is
+granted or none waits. One lock is held at a time, and writes take it only where
+both directions reach ``TURN_AGE`` in the same cycle.
 
 Resets
 ------
@@ -737,22 +774,30 @@ Resets
 ``core_rst_n`` and ``cfg_rst_n`` are each synchronized to their own clock, on
 assertion and on release, with three flip-flops. The internal reset of a domain is
 asserted at the third rising edge of its clock at which the pin is seen low, so its
-registers take their reset values at the fourth. It is released in the same way.
-In ``scan_mode`` a low pin asserts its domain's reset at once, without the
-synchronizer, while release still takes the three flip-flops.
+registers take their reset values at the fourth. It is released in the same way, at
+the third rising edge at which the pin is seen high. The registers behind the
+output ports take their reset values an edge earlier, at the third edge at which
+the pin is seen low, and keep them until the domain leaves reset.
 
-While the core is in reset, ``noc_req_ready`` is low, every lane bit and
-``fwd_clkN`` are low, and ``dp_col_valid`` is zero. Every request accepted before
-the core enters reset that has not completed is dropped. The core reset clears
-every queue and descriptor queue and returns every register to its reset value.
+From the third rising edge of core_clk at which ``core_rst_n`` is seen low until
+the core leaves reset, ``noc_req_ready`` is low, every lane bit, ``dp_col_valid``
+and ``dp_col_tag`` are zero, and ``fwd_clkN`` gives no rising edge. Its last rising
+edge is at the second such edge, whose lane bits are the last that it clocks, and
+its next at the fourth edge at which ``core_rst_n`` is seen high. A transfer can
+still be taken at the third edge where ``noc_req_ready`` was high before it, and
+none is taken at the fourth, when the port register is cleared. Every request
+taken up to the third edge that has not completed is dropped. The core reset
+clears every queue and descriptor queue and returns every register to its reset
+value.
 
 ``csr_ack`` does not rise from the fourth rising edge of cfg_clk at which
 ``core_rst_n`` is seen low, and can rise again from the sixth at which it is seen
 high. A transfer acknowledged before that returns data read before the reset.
 Counted from the first cfg_clk edge at which ``core_rst_n`` is seen low, a transfer
-taken two or more edges earlier is acknowledged as usual, and one taken from that
-edge until the core leaves reset waits for the core. One taken at the edge just
-before it can end either way. A transfer that waits is performed at the seventh
+taken three or more edges earlier is acknowledged as usual, and one taken from that
+edge until the core leaves reset waits for the core. One taken at either of the two
+edges just before it can end either way, and in a simulation without delays only
+one taken at the edge just before. A transfer that waits is performed at the seventh
 core_clk edge at which ``core_rst_n`` is seen high, or as usual where that is later.
 The port's own copy of the core reset ends at the third cfg_clk edge with the pin
 high, and its acknowledge synchronizer then takes two more, so ``csr_ack`` rises at
@@ -766,11 +811,16 @@ running at 255 cycles. Each pseudo-channel issues ``PREA`` 256 cycles after the
 reset ends and ``noc_req_ready`` rises ``T_RP`` cycles after that ``PREA``, at
 the latest four cycles later.
 
-While cfg_rst_n is active, ``csr_ack`` is low and the port takes no transfer. A
-transfer under way is dropped without an acknowledge, although a write may still
-take effect with its own data. The requester may drop or change its fields from the
-third rising edge of cfg_clk at which ``cfg_rst_n`` is seen low. The core domain is
-not affected.
+From the third rising edge of cfg_clk at which ``cfg_rst_n`` is seen low until the
+register port leaves reset, ``csr_ack`` is low, and from the fourth the port takes
+no transfer. A transfer taken earlier that is not yet acknowledged is dropped,
+although a write may still take effect with its own data. The requester may drop
+or change its fields from the third rising edge of cfg_clk at which ``cfg_rst_n``
+is seen low. The core domain is not affected.
+
+In ``scan_mode`` a low pin asserts its domain's resets at once, between edges,
+without the synchronizer, so the outputs above take their reset values at the
+next rising edge. Release still takes the three flip-flops.
 
 .. list-table::
    :header-rows: 1

@@ -137,12 +137,13 @@ The acceptance cycle is the cycle at whose closing edge ``noc_req_valid`` and
      - south band
 
 A read to an idle bank therefore has its activate at the lane pins at edge 5,
-five cycles after the start of the acceptance cycle. The requirement is six, so
-one cycle is spare, and any stage added later must come out of it. A read counts
-as a read to an idle bank when, at its acceptance, its bank is closed and past
-its timers, its pseudo-channel has no row command pending, and no refresh or PIM
-window is in progress there. Back-to-back activates to other banks are still
-spaced by ``T_RRD`` and ``T_FAW``.
+four cycles after the transfer edge. The bound is six, counted from the transfer
+edge as section Targets gives it, so two cycles are spare, and any stage added
+later must come out of them. A read counts as a read to an idle bank when, at
+its acceptance, its bank is closed and past its timers, its pseudo-channel has
+no row command pending, and no refresh or PIM window is in progress there.
+Back-to-back activates to other banks are still spaced by ``T_RRD`` and
+``T_FAW``.
 
 The pick
 ~~~~~~~~
@@ -192,21 +193,34 @@ on that bank, which is a registered per-bank OR of the row-hit bits, so the two
 pickers never act on one bank in one cycle.
 
 Two kinds of hit are left out of that OR, because they would keep a bank open
-forever. The first is a hit past the cap: once ``HIT_CAP`` hits have been granted
-to a bank while an older miss to it waits, younger hits to the bank wait for
-that miss. The second is a hit that waits for a descriptor set (see Ordering).
-Neither kind is column-eligible, so leaving it out cannot let a column meet a
-precharge.
+forever. The first is a held hit. Per bank, the queue counts the last column
+grants of row hits, older hits included, while a miss to the bank waits with no
+ordering wait. Once ``HIT_CAP`` are counted the bank is capped, and only the
+hits that are younger than a waiting miss to it are then held, so that they take
+no column and no longer keep the bank open. Hits older than the miss still issue
+and keep the bank open until they have. The cap and the count clear when the
+bank closes or no miss to it waits. With ``HIT_CAP`` 1 and two older hits
+queued, both issue ahead of the miss and no younger one does. The second kind is
+a hit that waits for a descriptor set (see Ordering). Neither kind is
+column-eligible, so leaving it out cannot let a column meet a precharge.
+
+The held bits are registered from the same next state as the per-bank OR, so a
+hit leaves the OR in the cycle in which it loses its column. The count rises in
+the cycle after a last column grant, and in that cycle the grant register blocks
+every column to the bank's group, so no younger hit is granted before the cap
+holds it.
 
 Refresh and the window's drain do not look at hits. Each blocks the bank's
 columns for one cycle and then precharges it.
 
 A steady stream of reads could hold an older write back forever through
-``T_RTW``. Each entry therefore counts the cycles for which it has been a row hit
-with no hazard bit set and no cap or set wait. Once that count reaches
-``TURN_AGE``, younger column commands of the other direction in the
-pseudo-channel are blocked until the entry issues. The oldest aged entry is
-never blocked by this rule, so it cannot deadlock.
+``T_RTW``. The picker therefore counts, for reads and for writes apart, the
+cycles in which that direction has a column candidate and none of its columns is
+granted. A direction whose count reaches ``TURN_AGE`` locks out the other until
+one of its own is granted or none waits ("Ontinyent-SCH interface", section
+Latency). Only one lock is held at a time, and a write lock wins when both
+counts reach ``TURN_AGE`` in one cycle, so the two directions never wait on each
+other.
 
 Refresh
 ~~~~~~~
@@ -215,8 +229,9 @@ Each pseudo-channel owes one per-bank refresh every ``T_REFI`` cycles, to banks
 0 to 15 in turn, and may owe at most eight. A PIM window is requested only when
 no pseudo-channel owes a refresh. From the request to the end of the window no
 new refresh starts, and the refreshes that fall due meanwhile are caught up
-afterwards. The longest window must stay under eight refresh intervals, which
-bounds the programmed parameters (see Ordering).
+afterwards. The longest window must stay under seven refresh intervals, and
+``T_REFI`` must exceed the longest refresh of an open bank. Both bound the
+programmed parameters and are derived under PIM window (see Ordering).
 
 Ordering
 --------
@@ -313,11 +328,14 @@ with cycle counters of their own, and fail on the 1.1 RTL.
      - ``delay_q`` loaded with ``T_RCD - 1`` at ``ACTAB``
    * - First ``MAC`` or ``PWR``
      - ``T_CCD_L`` and ``T_CCD_S`` since the last normal column, ``T_WTR``
-       (``MAC``) or ``T_RTW`` (``PWR``) since the last normal write or read
+       (``MAC``) or ``T_RTW`` (``PWR``) since the last write or read, normal
+       or of the window before
      - timing checker, ``group_ready``, ``read_ready`` and ``write_ready``
      - miss of 1.0 and 1.1: not waited for. Fix: the first column waits until
        every pseudo-channel reports ``col_ready``, and so comes one cycle after
-       the rule allows it
+       the rule allows it, or two after a column of the window before, which
+       the checker counts from its strobe, a cycle nearer the pins than a
+       normal column's grant
    * - Later ``MAC`` and ``PWR``
      - ``T_CCD_L`` and ``T_CCD_S`` since the window's last column
      - the window's own wait
@@ -376,12 +394,39 @@ before the window ends ``T_RP`` after it. The constant covers the registers betw
 steps, about three cycles each. In releases 1.0 and 1.1 the window is shorter by
 the waits that it skips, as the integration notes say under Known defects.
 
-Since no refresh is owed at the request, the number owed at the end is at most
-``ceil(W / T_REFI)``, which must not exceed eight. At the reset values (255 for
-every parameter and 219 for ``T_REFI``) W is 6,140 cycles and 29 refreshes would
-be owed, so the reset values are not usable with PIM windows and software must
-program the timing registers first. The bound fails only for a short ``T_REFI``
-with long timing values, which software must not program.
+A refresh of an open bank lasts at most
+
+   R = P + T_RP + 3
+
+cycles from its start ``S`` to its ``REF`` at the pins ("Ontinyent-SCH
+interface", section Refresh). The queue's last column to its bank can be at the
+pins at ``S + 2``, so its ``PRE`` comes at ``S + 2 + P`` at the latest, since an
+``ACT`` at ``S + 1`` and ``T_RAS`` end no later. Its ``REF`` follows ``T_RP``
+after the ``PRE``, or a cycle later where the pseudo-channel issued an ``ACT``
+in the cycle before. The ``REF`` is granted a cycle before it is at the pins,
+and only then does the refresh stop counting as owed. Refreshes fall due every
+``T_REFI`` cycles, so the owed count returns to zero in every interval, as a
+window request needs, only if ``T_REFI > R``, that is ``T_REFI`` of at least
+``P + T_RP + 4``. With ``T_REFI`` equal to R, traffic that keeps banks open can
+keep a refresh owed in every cycle, and below R the count climbs to eight and
+refreshes are lost.
+
+No refresh is owed at a window's request, so every refresh that falls due from
+the request until the first one after the window is granted counts against the
+eight. That refresh starts at the window's end, and its bank may be activated in
+the cycle after, so its ``REF`` is granted up to R - 1 cycles after the end. The
+count is therefore at most ``ceil((W + R - 1) / T_REFI)``, which must not exceed
+eight. With ``T_REFI > R`` this holds for every W under seven refresh intervals,
+because W + R - 1 then stays under eight, and every later refresh ends within an
+interval, so the count falls from there. A bound of eight intervals is not
+enough. With eight owed at the end, a ninth can fall due two cycles after it,
+before even a closed bank's first ``REF`` is granted at ``S + 3``, and is lost.
+
+At the reset values (255 for every parameter and 219 for ``T_REFI``) W is 6,140
+cycles, over 28 intervals, and R is 513 cycles, so the reset values are usable
+neither with PIM windows nor with traffic that keeps banks open, and software
+must program the timing registers first. The bounds fail only for a short
+``T_REFI`` with long timing values, which software must not program.
 
 Normal traffic is not starved by windows. An idle window opens only when no
 normal request is waiting, and a forced one only ``PIM_GAP`` cycles after the
@@ -551,6 +596,19 @@ half-cleared command to an HBM stack that is not being reset. In ``scan_mode``
 a low pin asserts the reset at once, past the synchronizer, so that the tester
 controls the reset directly. Release still takes the three flops.
 
+Each synchronizer also gives a port reset, from its second flop ORed with its
+third and with the scan-mode term, so it is asserted one edge before the
+internal reset and released with it. The registers behind the output ports take
+it. In the core these are ``noc_req_ready``, the lane registers, each forwarded
+clock's gate and the column report registers, and in the register port
+``csr_ack`` and ``csr_rdata``. Each of these outputs therefore holds its reset
+value from the edge at which the internal reset is asserted, so no port accepts
+a transfer or drives a command while the logic behind it is in reset.
+``noc_req_ready`` is already low at the fourth edge, when the port register is
+cleared, so no transfer is taken there. A forwarded clock's gate closes on the
+port reset, so its last rising edge comes at the second edge at which the pin is
+seen low, with the last lane bits that leave.
+
 The core reset also reaches the cfg_clk domain through a second
 ``sch_reset_sync`` on cfg_clk. That copy clears the acknowledge synchronizer and
 holds ``csr_ack`` low. It takes effect three cfg_clk edges after
@@ -562,8 +620,7 @@ takes the data from its own register. Any other transfer pending at the reset is
 performed after the core leaves reset.
 
 A reset of one domain alone returns that domain's side of the handshake to idle.
-Both levels return to zero, so the other side recovers without help. While the
-core is in reset ``noc_req_ready`` is low and no command leaves.
+Both levels return to zero, so the other side recovers without help.
 
 A core reset does not reset the HBM stacks, which may hold open rows. On leaving
 reset the scheduler takes every bank to be open with its timers at their maxima,
@@ -634,24 +691,24 @@ which leaves one cfg_clk cycle for the phase of the two clocks.
 Clock gating
 ~~~~~~~~~~~~
 
-Clock gates are LVT ICGx4 behind ``sch_clock_gate``, with the test enable
-on ``scan_en``. Each pseudo-channel's queue and bank table sit behind a gate that
-is enabled while it holds entries or running timers, while an insertion is on its
-way, in the cycle after any command to it (from the picker, refresh, the PIM
-sequencer or the drain), and while its domain is in reset. Each lane's
-forwarded clock has its own gate, which is enabled whenever the core is out of
-reset. Clock buffers and gates are LVT, because RVT cells put the insertion delay
-near 390 ps against the 350 ps limit.
+Clock gates are LVT ICGx4 behind ``sch_clock_gate``, with the test enable on
+``scan_en``. Each pseudo-channel's queue and bank table sit behind a gate that
+is enabled while it holds entries or running timers, while an insertion is on
+its way, in the cycle after any command to it (from the picker, refresh, the PIM
+sequencer or the drain), and while its domain is in reset. Each lane's forwarded
+clock has its own gate, which is enabled while the core's port reset is low.
+Clock buffers and gates are LVT, because RVT cells put the insertion delay near
+390 ps against the 350 ps limit.
 
 Scan
 ~~~~
 
 There are 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``. Chains 0 to 14
 hold the core_clk flops, balanced in length and stitched by location. Chain 15
-holds the cfg_clk flops. Scan ports are timed in ``shift`` only, each on its
-chain's clock. In ``func``, ``scan_en`` and ``scan_mode`` are held at 0. The
-reset synchronizers stay off the chains, and no chain ends on the first stage of
-a synchronizer.
+holds the cfg_clk flops. Scan ports are timed in both modes, each on its chain's
+clock with 40% of the period on each side. In ``func``, ``scan_en`` and
+``scan_mode`` are held at 0. The reset synchronizers stay off the chains, and no
+chain ends on the first stage of a synchronizer.
 
 Floorplan
 ---------
@@ -891,11 +948,12 @@ current, read 10.7 mV (1.5%) at this pitch (``runs/power_grid_drop.rst``).
 Cell mix
 --------
 
-Synthesis and placement use RVT cells, and the clock tree uses LVT. SLVT cells
-are allowed only when timing repair swaps a cell on a failing path, and the flow
-stops swapping at 30% to keep a margin under the specification's 35%. The share
-counts SLVT instances over all standard-cell instances, leaving out tap, fill
-and decap cells.
+Synthesis maps the logic onto RVT, LVT and SLVT cells at the slow corner, and
+timing repair may use any of the three. The clock tree uses LVT buffers, and the
+lane stages choose the flavour of each lane's gate and delay cell. No flow step
+limits the SLVT share. The own check holds it to the specification's 35%,
+counting SLVT instances over all standard-cell instances and leaving out tap,
+fill and decap cells.
 
 Targets
 -------
@@ -968,9 +1026,9 @@ sustained row-hit stream, with refresh running and no window open. The stream
 alternates bank groups within each pseudo-channel, because ``T_CCD_L`` is at
 least two. The bar of 7,800 is 97.5% of eight per cycle.
 ``FIGURE idle_activate_cycles N`` is the largest count, over every read to an
-idle bank in the run, from the opening edge of its acceptance cycle to the edge
-at which its activate is at the lane pins. That is the number of edges from the
-transfer edge plus one.
+idle bank in the run, of core_clk cycles from the transfer edge to the edge at
+which its activate is at the lane pins, as the interface defines it under
+Latency. The pipeline above gives 4.
 
 RTL freeze
 ----------

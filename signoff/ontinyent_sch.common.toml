@@ -92,7 +92,7 @@ reason = "acknowledge level of the register handshake, taken into cfg_clk by a t
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr_port.write_q", "u_csr_port.address_q", "u_csr_port.wdata_q"]
-reason = "held steady from before the request level rises until the acknowledge has come back; the core reads them only under the synchronized request"
+reason = "the front end loads them with the request level and holds them until the acknowledge falls, and the core copies them at the edge that first sees the synchronized request, two core_clk edges or more after the first edge that could sample the level, by when they have settled within the 1.1 ns bound"
 
 [[crossing]]
 scheme = "qualified"
