@@ -47,6 +47,22 @@ ontinyent_sch_2_0,setup_slack_ns,0.024897
 ontinyent_sch_2_0,synth_cells,76523
 ontinyent_sch_2_0,timed_endpoints,55392
 ontinyent_sch_2_0,wire_length_um,532062
+ontinyent_sch_2_1,bench_column_commands_per_kcycle,8000
+ontinyent_sch_2_1,bench_idle_activate_cycles,4
+ontinyent_sch_2_1,cell_area_um2,13101.4
+ontinyent_sch_2_1,core_area_um2,23474.8
+ontinyent_sch_2_1,die_area_um2,24155.4
+ontinyent_sch_2_1,excepted_endpoints,13856
+ontinyent_sch_2_1,exceptions,18
+ontinyent_sch_2_1,hold_slack_ns,0.005543
+ontinyent_sch_2_1,max_delays_ns,1.1
+ontinyent_sch_2_1,multicycles,-1
+ontinyent_sch_2_1,period_ns,1.1111
+ontinyent_sch_2_1,power_mw,42.2576
+ontinyent_sch_2_1,setup_slack_ns,0.026226
+ontinyent_sch_2_1,synth_cells,85619
+ontinyent_sch_2_1,timed_endpoints,55777
+ontinyent_sch_2_1,wire_length_um,614148
 ontinyent_sch_eco,bench_column_commands_per_kcycle,8000
 ontinyent_sch_eco,bench_idle_activate_cycles,4
 ontinyent_sch_eco,cell_area_um2,12544.6
