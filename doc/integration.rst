@@ -190,8 +190,53 @@ release run of release 1.2 ("Release 2.0 power"):
 The power figures rest on the register files' Liberty views, which charge every
 clock edge, so they are estimates. The static drop of release 1.2, with every
 register-file clock running in every cycle, remains the grid's worst case. The
-hand-off views of release 2.0 come from its final database (``make``), and those
-of releases 1.2, 1.1 and 1.0 still build with ``make views RELEASE=1.2``,
+hand-off views of release 2.0 build with ``make views RELEASE=2.0``.
+
+Release 2.1
+-----------
+
+Release 2.1 mends the two defects of release 2.0 (section Known defects), and
+``ID`` reads 0x5343_0005. Row hits older than a waiting miss now issue on the
+open row ahead of it, and every output port holds its reset value from the edge
+at which its domain's reset is asserted ("Ontinyent-SCH interface", sections
+Latency and Resets). The layout was built afresh from its RTL, as that of
+release 2.0 was, with the outline, ports, pin shapes, pin positions and pin
+order of release 1.2, so release 2.1 drops into the chip in place of releases
+1.2 and 2.0. The cells and nets inside differ throughout, so take its views from
+``make``.
+
+The figures that moved, from the sign-off of release 2.1 against that of
+release 2.0 ("Release 2.1"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - power at TT, ``workload`` and ``pim`` runs
+     - 42.2 and 27.4 mW
+     - 42.3 and 27.3 mW
+   * - setup slack, func, SS (a lane output)
+     - +24.9 ps
+     - +26.2 ps
+   * - hold slack, FF
+     - +8.1 ps
+     - +5.5 ps
+   * - core_clk insertion delay and skew
+     - 282.5 and 70.7 ps
+     - 281.8 and 63.2 ps
+   * - lane window worst offset and spread
+     - 19.5 and 66.0 ps
+     - 19.8 and 54.2 ps
+   * - placed cells
+     - 84,628
+     - 94,498
+
+Every figure stays within its limit. Outside the two mended rules, the
+interface's timing, the register map apart from ``ID``, and the format of every
+view are unchanged. The views of
+releases 1.2, 1.1 and 1.0 still build with ``make views RELEASE=1.2``,
 ``RELEASE=1.1`` and ``RELEASE=1.0``.
 
 Views
