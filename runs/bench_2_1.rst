@@ -344,8 +344,10 @@ What was not run or checked
 
 * The four-state reset bench, the scan bench and the runs in the team's four-state
   simulator were not run. Only the ``ID`` of the four-state bench changed.
-* No gate-level run. There a reset pin that changes near an edge may be seen an
-  edge later than the bench counts, as above.
+* The sign-off's gate-level runs, on the synthesized and the final netlist
+  without delays, passed 24 of 24 in the release run ("Release 2.1"). No run
+  with delays was made, where a reset pin that changes near an edge may be
+  seen an edge later than the bench counts, as above.
 * No core reset in ``scan_mode``, where a low pin resets the core at once.
 * The edge at which a domain leaves reset is not judged by the new checks.
 * ``HIT_CAP`` with two misses to one bank, with a miss that waits for a descriptor

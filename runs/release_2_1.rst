@@ -1,7 +1,7 @@
 Release 2.1
 ===========
 
-The release candidate of release 2.1 is commit ae4dfc4. It repairs two defects of release 2.0 in the RTL
+Release 2.1 is commit ae4dfc4. It repairs two defects of release 2.0 in the RTL
 and is laid out once, afresh from its RTL by the flow of release 1.0 on the same
 floorplan, as release 2.0 was. No ECO or metal change was made, so no script of
 one is needed.
@@ -125,14 +125,77 @@ Checks before the release run
 Release run
 -----------
 
-The candidate was cloned afresh at commit ca0611a beside a copy of the project's
+The release was cloned afresh at commit ca0611a beside a copy of the project's
 lock, with an empty build folder and an empty HOME, and its layouts of releases
 1.0 to 2.1 were built there (``make gds eco-gds eco12-gds rel20-gds rel21-gds``).
 They matched ``flow/releases.sha256`` and the 2.1 layout of the working tree
 (final DEF, netlist and GDS sha256 13b16966bbd4, 08381932f7fe and
 c704f27b9b07). The clone was then moved forward to commit ae4dfc4, which adds
-only the record rows, and ``make signoff SIGNOFF_ARGS=--release`` started, with
-nothing left to build. It had not ended when this was written: lock, size,
-design, placement, structure, grid, frozen, equiv, crossings, lvs and rtl had
-passed, and its bench, whose build ran about three times slower than in the
-working tree, had finished its runs.
+only the record rows, and built with two commands:
+
+::
+
+    make signoff SIGNOFF_ARGS=--release     # 146 minutes, nothing left to build, -j 4 for the sign-off command
+    make                                    # the views of release 2.1, 48 s
+
+The first checked the layouts of releases 1.0 to 2.0 against their
+fingerprints, ran the sign-off command on the 2.1 configuration at its release
+bars, which compare its figures with the rows of ``runs/signoff.csv`` that the
+record run wrote, and ran the own checks on its layout. Its bench, coverage and
+gate-level builds ran one at a time and about three times slower than in the
+working tree, which set the run's length.
+
+::
+
+    build/release_2_0/flow/final.def: OK
+    build/release_2_0/flow/final.v: OK
+    release 2.1: signoff run signoff/ontinyent_sch_2_1.toml --out build/signoff/rel21_full
+    PASS  frozen       4 of 4 items passed, 318 s
+    PASS  equiv        6 of 6 items passed, 1122 s
+    PASS  crossings    7 of 7 items passed, 1394 s
+    PASS  rtl          6 of 6 items passed, 1548 s
+    PASS  slack        36 of 36 items passed, 5819 s
+    PASS  coverage     3 of 3 items passed, 6647 s
+    PASS  power        4 of 4 items passed, 7383 s
+    PASS  bench        16 of 16 items passed, 7392 s
+    PASS  ir           2 of 2 items passed, 7572 s
+    PASS  drc          3 of 3 items passed, 7874 s
+    PASS  gatesim      24 of 24 items passed, 7939 s
+    PASS  mutants      2 of 2 items passed, 8687 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ontinyent_sch_2_1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  clock: insertion 281.8 ps (limit 350), skew 63.2 ps (limit 80), clock slew up to 131.3 ps with 0 pins over their limit, 6 corner and mode runs
+    PASS  lane windows: worst offset 19.8 ps (limit 45), spread 54.2 ps (limit 120), 12 lanes and corners
+    PASS  SLVT share: 3.68% of 94498 cells (limit 35%) in build/release_2_1/flow/final.v
+    PASS  outline: die 190.350 x 126.900 um, ratio 1.5000, long side south, starting utilization 54.2% of a 23475 um2 core (specification 1.5 and 54%)
+    PASS  scan shift: 16 chains of 69 to 887 flops, 256 bits through each
+    PASS  four-state reset on the netlist: 1857 samples after both resets and each alone, no control output unknown
+    own checks passed
+    PASS  pin table: 623 signal pins (north 68, south 292, east 144, west 119), 65 supply straps, 16 scan chains, layout sha256 13b16966bbd4
+    PASS  views: 18 views from the database in build/views/layout.txt, unchanged while they were built
+
+The lines above are excerpts. Every check and own check that the run printed
+passed, and 4 were not applicable. Coverage is 99.04% of lines and 98.78% of
+branches, the mutant check caught 28 of 30 and 19 of 20, the static drop on the
+``workload`` run is 0.86% (6.04 mV) on the worse rail, and the bench's twelve
+runs took 60 s in all, which the bench check notes against its 40 s guide. The
+views regenerated ``doc/pin_table.rst`` for the 2.1 layout and changed no other
+file of the checkout.
+
+What is open
+------------
+
+* Three mutants survived the draw: 20, one write address of the hit counts in
+  PC0's queue, 29, the refresh term of PC6's drain, and 95, a stuck update of
+  a row counter in PC6's bank table. Their proofs were undecided in the
+  check's time, and none was traced, proved invisible or given a test.
+* DRC ran only the sign-off's default draw of 52 of the 260 windows.
+* No proof compares release 2.1 with release 2.0. The window-rule proofs ran
+  on the 2.1 RTL, and the testbench judges the rest.
+* Release 2.0's proofs against release 1.2 and its failing window-rule runs
+  (``make rel20-same``, ``rel20-same-top``, ``rel20-same-bad`` and
+  ``rel20-formal-bad``) last ran at commit b65ea91 and were not run again. Their
+  rules were moved into the release macro of ``mk/release.mk`` here, and
+  ``make rel20-src`` and ``make rel20-final`` were seen to rebuild nothing after
+  the move.

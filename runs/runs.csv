@@ -27,3 +27,4 @@ rel20-record,12,whole sign-off of release 2.0,84628,0.0249,0.0,0.0081,0,0,13968,
 release-2.0,12,sign-off,84628,0.0249,0.0,0.0081,0,0,13968,release_2_0.rst
 rel21-try1,12,"timing, logic and layout checks on the first 2.1 layout, exceptions failed on a constraints file edited during the run",94498,0.0262,0.0,0.0055,0,not run,15042,release_2_1.rst
 rel21-record,12,"sign-off of release 2.1 with --record, figures only (size, placement, routing, timing, power, bench)",94498,0.0262,0.0,0.0055,0,not run,15042,release_2_1.rst
+release-2.1,12,sign-off,94498,0.0262,0.0,0.0055,0,0,15042,release_2_1.rst
