@@ -88,12 +88,14 @@ figures come from ``build/signoff/rel21_record2``, the own checks from ``make
 own-checks-rel21`` on the same layout, and the ``pim`` run's power and drop from
 a power and drop run on the final testbench with ``-D
 power_run=test=pim,queue_fill,descriptor_runs,seed=1``
-(``build/signoff/power_pim_2_1``). The worst register path is now the new one,
-from a column grant through the held bits into the per-bank OR that keeps a bank
-open, and it keeps the margin of release 2.0's worst path. The held bits read
-the miss without the cycle's close and activate decode, which is what keeps them
-off the path from the picker's ``pre_grant_q`` into ``miss_waiting_q`` that
-limited release 1.0 ("Worst paths of the sixth whole sign-off run").
+(``build/signoff/power_pim_2_1``). The worst register path now ends in the
+queue's new per-bank OR that keeps a bank open (``col_grant_q`` to
+``hit_open_q``), and it keeps the margin of release 2.0's worst path. The held
+bits read the miss without the cycle's close and activate decode, so that they
+stay off the path from the picker's ``pre_grant_q`` into ``miss_waiting_q`` that
+limited release 1.0 ("Worst paths of the sixth whole sign-off run"). The timer
+report was read for the worst path only, not for the depth of the held bits'
+own paths.
 
 Checks before the release run
 -----------------------------
