@@ -479,12 +479,21 @@ longest descriptor of the set leave NOPs. Every lane issues ``PREA`` in the same
 cycle, once ``T_RAS`` has passed since ``ACTAB`` and, since the last column command,
 both ``T_RTP`` (the longer of ``T_WR`` and ``T_RTP`` if any lane issued ``PWR``) and
 the window's column spacing. The window ends, and normal traffic resumes, ``T_RP``
-cycles after that ``PREA``. A pseudo-channel with a normal request waiting that no
-later set holds back then issues its first ``ACT`` one cycle after the window ends,
-or in the first cycle that ``T_RRD`` and ``T_FAW`` since ``ACTAB`` allow where they
-end later, and for a request that waited for this set no sooner than four cycles
-after the closing ``PREA``. A refresh owed at the end follows section Refresh, with
-``S`` at the window's end.
+cycles after that ``PREA``. For each normal request waiting then that no later
+set holds back, let ``A`` be one cycle after the window's end, or the first cycle
+that ``T_RRD`` and ``T_FAW`` since ``ACTAB`` allow where they end later, and no
+sooner than four cycles after the closing ``PREA`` for a request that waited for
+this set. Refreshes follow section Refresh, one owed at the end with ``S`` at the
+window's end, and a refresh's bank takes no ``ACT`` from ``S + 2`` until ``T_RFC``
+after its ``REF``. The pseudo-channel issues its first ``ACT`` in the first cycle
+that is no sooner than ``A`` of one of those requests and in which that request's
+bank is free of such a refresh, and no ``REF`` is at the pins or was in the cycle
+before. With no refresh in the way, that is the least ``A``. A ``REF`` that
+section Refresh puts in the cycle that the ``ACT`` would take goes first, and the
+``ACT`` follows two cycles after it, as it does after a ``REF`` in the cycle
+before. A request to a bank under refresh waits until ``T_RFC`` after that
+``REF``. A window requested for a later set before the ``ACT`` holds it back, as
+above.
 
 Releases 1.0 and 1.1 differ at both ends of the window. Their drain does not
 wait for ``T_RFC``, their ``ACTAB`` follows ``T_RP`` after the drain, their
