@@ -206,7 +206,7 @@ order of release 1.2, so release 2.1 drops into the chip in place of releases
 ``make``.
 
 The figures that moved, from the sign-off of release 2.1 against that of
-release 2.0 ("Release 2.1"):
+release 2.0 (the run record "Release 2.1"):
 
 .. list-table::
    :header-rows: 1

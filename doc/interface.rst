@@ -491,8 +491,7 @@ bank is free of such a refresh, and no ``REF`` is at the pins or was in the cycl
 before. With no refresh in the way, that is the least ``A``. A ``REF`` that
 section Refresh puts in the cycle that the ``ACT`` would take goes first, and the
 ``ACT`` follows two cycles after it, as it does after a ``REF`` in the cycle
-before. A request to a bank under refresh waits until ``T_RFC`` after that
-``REF``. A window requested for a later set before the ``ACT`` holds it back, as
+before. A window requested for a later set before the ``ACT`` holds it back, as
 above.
 
 Releases 1.0 and 1.1 differ at both ends of the window. Their drain does not
